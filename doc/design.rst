@@ -1,0 +1,784 @@
+=====================================
+Breccia-IBR Design Specification
+=====================================
+
+1. Design
+=========
+
+Breccia-IBR is the inbound DMA read splitter and completion combiner of one
+PCIe x16 root port. It takes memory read requests from the PCIe controller,
+cuts each read into 64-byte fragments, translates every fragment through its
+own translation cache, reads the lines from the coherent fabric and returns
+the data to the controller as completions. It is one flat block in ASAP7,
+clocked by core_clk at 900 MHz (1.1111 ns). A small walker_clk domain at
+600 MHz (1.6667 ns), asynchronous to core_clk, carries the link to the
+IOMMU's page walker.
+
+Data flows west to east and back. Headers enter on the west edge, line reads
+leave to the fabric on the east edge, returns come back on the east edge into
+the reassembly buffer, and completions leave on the west edge. Misses go north
+to the walker and come back as fills. At full rate the block issues one
+fragment and sends one 512-bit completion beat per cycle, which is 57.6 GB/s.
+
+The ports, link protocols, message formats and the outcome wherever requests
+meet are specified in the Breccia-IBR Interface Specification. This document
+describes how the block is built.
+
+2. Units
+========
+
+2.1 Modules
+-----------
+
+The RTL has one module per unit, listed in the following table. Parameters
+and shared types are in the package ibr_pkg.
+
+===============  ==========================  ===================================================
+Module           Storage                     Job
+===============  ==========================  ===================================================
+ibr_intake       flops                       pcie_hdr\_ input register and skid buffer, decode,
+                                             configuration registers, acceptance, fragment
+                                             generator (one fragment per cycle)
+ibr_tracker      NUM_REQ entries of flops    request ID allocation, slot ring tail and free
+                                             count, per-request active flag, captured
+                                             fault_report and line count
+ibr_xlate        4 macros, flops             lookup pipeline, 8-way tag compare, permission
+                                             check, fill and invalidation writes, pseudo-LRU,
+                                             valid bits, invalidation epochs, fault records
+ibr_replay       2 macros, flops             parks missed fragments, walk table of NUM_WALKS
+                                             walks, merges misses to one page, stale walk
+                                             marks, release after the fill
+ibr_walker_link  flops                       asynchronous FIFOs in both directions, flit
+                                             packing with start bits, link reset handshake,
+                                             wlk\_ ports
+ibr_issue        flops                       arbitration of replays over hits, fab_req\_ output
+                                             register
+ibr_reasm        16 macros, flops            fab_rsp\_ input register, return buffer, bank write
+                                             arbitration, per-slot filled, error and faulted
+                                             bits, return credits, bank read port
+ibr_cpl          2 macros, flops             acceptance-order queue, header store, slot scan,
+                                             completion cutting, bank mux, byte aligner,
+                                             completion header, pcie_cpl\_ output register
+breccia_ibr      none                        instances, the four reset synchronizers and the
+                                             scan_out tie-off
+===============  ==========================  ===================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers in
+the following table. Each SRAM wrapper holds one macro instance named u_ram
+and no logic.
+
+===============  ===================================  ===========================================
+Wrapper          Ports                                Content
+===============  ===================================  ===========================================
+ibr_sram_64x256  clk, ce, we, addr[5:0], wdata,       fakeram7_64x256, 256-bit words
+                 rdata
+ibr_sram_32x46   clk, ce, we, addr[4:0], wdata,       fakeram_32x46, 46-bit words
+                 rdata
+ibr_sram_64x28   clk, ce, we, addr[5:0], wdata,       fakeram7_64x28, 28-bit words
+                 rdata
+ibr_clock_gate   clk, enable, force_on, scan_en,      ICGx1_ASAP7_75t_R with ENA = enable | force_on
+                 gclk                                 and SE = scan_en
+ibr_sync         clk, d, q (WIDTH bits)               two flops without reset
+ibr_reset_sync   clk, arst_n, scan_mode, rst          two flops with asynchronous clear, a scan
+                                                      bypass, then two ordinary flops (section 5.2)
+===============  ===================================  ===========================================
+
+SRAM read data is valid only in the cycle after a cycle with ce high. A write
+also returns the old word.
+
+2.2 Unit Interfaces
+-------------------
+
+All unit interfaces are on core_clk, and resets inside the core domain are
+synchronous and active high. A valid/ready interface transfers in a cycle
+with both high, and ready may depend on valid in the same cycle. An event is a
+valid pulse of one cycle with its fields and no ready, so the receiver must
+take it in that cycle. The interfaces are listed in the following table.
+
+==================================  ===========  ===================================================
+Interface                           Kind         Signals
+==================================  ===========  ===================================================
+fragments, intake to xlate          valid/ready  frag_valid, frag_ready, frag_slot[8:0],
+                                                 frag_req[5:0] (request ID), frag_rid[15:0]
+                                                 (requester ID), frag_iova[63:6], frag_report
+allocation, intake and tracker      request      alloc_req, alloc_lines[6:0], alloc_ok,
+                                                 alloc_id[5:0], alloc_base[8:0], alloc_take
+acceptance, intake to cpl, xlate    event        acc_valid, acc_id[5:0], acc_hdr[55:0]
+hits, xlate to issue                valid/ready  hit_valid, hit_ready, hit_slot[8:0],
+                                                 hit_addr[51:6]
+replays, replay to issue            valid/ready  rpl_valid, rpl_ready, rpl_slot[8:0],
+                                                 rpl_addr[51:6]
+faults, xlate and replay to reasm   event        flt_valid, flt_slot[8:0], at most one per cycle,
+                                                 merged inside the translation units
+returns, reasm to xlate             event        ret_valid, ret_slot[8:0], one for each return
+                                                 taken from fab_rsp\_
+slot release, cpl to tracker        event        slot_free (one slot, in ring order, at most one
+                                                 per cycle), id_free_valid, id_free_id[5:0]
+==================================  ===========  ===================================================
+
+The tracker drives alloc_ok from flops, high when a request ID is free and the
+ring has room for alloc_lines slots. The intake accepts a read in a cycle with
+alloc_ok high and commits it with alloc_take. The acceptance event carries the
+header-store word, which ibr_cpl writes into the header store in that cycle
+while it pushes acc_id into its acceptance-order queue. ibr_xlate uses the
+same event to clear the request's fault-reported flag. The header-store word
+is laid out as the following table gives.
+
+=======  ======================  ===========================================
+Bits     Field                   Note
+=======  ======================  ===========================================
+55:40    requester ID            DW1[31:16] of the header
+39:32    tag                     DW1[15:8]
+31:29    TC                      DW0[22:20]
+28:26    Attr[2:0]               Attr[2] from DW0[18], Attr[1:0] from DW0[13:12]
+25:22    first DW byte enables   DW1[3:0]
+21:18    last DW byte enables    DW1[7:4]
+17:8     length                  raw field, 0 means 1024 DW
+7:6      mps                     as captured at acceptance
+5        rcb                     as captured at acceptance
+4:0      addr[6:2]               DW address bits within a 128-byte block
+=======  ======================  ===========================================
+
+The slot base of a request is not stored. Requests take the ring in
+acceptance order, so ibr_cpl follows the ring itself, starting at slot 0
+after reset, and derives each request's line count from addr[5:2] and the
+length.
+
+ibr_reasm owns the per-slot filled, error and faulted bits (512 of each) and
+the 16 bank macros. ibr_cpl reads the bits by slot, reads the banks through a
+read port of ibr_reasm, and clears a slot's bits when it releases the slot.
+The signals between these two units, and those between the translation cache,
+the replay queue and the walker link, are internal to each pair.
+
+3. Pipeline
+===========
+
+3.1 Requests and Slots
+----------------------
+
+A read is accepted only when a request ID is free and the slot ring has room
+for all of its lines. The ring holds NUM_SLOTS (512) line slots, and each
+request takes consecutive slots, one for each line that it touches (1 to 64).
+Slot s lies in bank s mod 8 at row s / 8, so consecutive lines of a request
+fall in consecutive banks. A slot is released when the gather reads it, which
+is ring order.
+
+3.2 Hit Pipeline
+----------------
+
+Every fragment looks up the translation cache. The set index is IOVA[17:12],
+and the tag is the requester ID with IOVA[63:18] (62 bits). The pipeline of a
+hitting fragment 0 is counted in core_clk edges from the edge that transfers
+its header, as the following table gives.
+
+====  ==========================================================================
+Edge  Stage
+====  ==========================================================================
+0     header captured in the pcie_hdr\_ input register
+1     header decoded, read accepted, request ID and slots allocated, fragment
+      0 set index taken by the tag macros
+2     tags read, 8-way compare and permission check, hit and physical page
+      registered
+3     fab_req\_ output register loaded, fab_req_valid high
+====  ==========================================================================
+
+The Breccia-IBR Interface Specification (section 11) allows six cycles
+without contention, so three registers are left for skid buffers or retiming.
+
+The output links use a ready latency of 2. fab_req_ready, pcie_cpl_ready and
+wlk_req_ready are each captured in a register, and the output register takes
+a valid beat only at an edge at which the captured ready is high.
+
+3.3 Returns and Gather
+----------------------
+
+A return is captured in the fab_rsp\_ input register and written into its
+bank in the next cycle. The filled bit of its slot is set with the write, and
+the error bit with it when fab_rsp_err is high. A return whose bank is being
+read by the gather in that cycle waits in the return buffer until its bank is
+free. The return buffer has RET_CREDITS (6) entries, so it never overflows.
+The credit of a return is sent when its line is written. A return takes its
+bank ahead of the gather only when the return buffer is full.
+
+The gather reads one line slot per cycle in the stages given in the following
+table.
+
+====  ==========================================================================
+Edge  Stage
+====  ==========================================================================
+g     slot row taken by both macros of the bank
+g+1   bank read, 4 to 1 mux in each channel, 2 to 1 stage, line registered
+g+2   byte aligner, beat loaded into the pcie_cpl\_ output register
+====  ==========================================================================
+
+The builder reads a slot only when the stages behind it can hold every beat in
+flight, so pcie_cpl_ready low stops the reads and never drops a beat.
+
+3.4 Completions
+---------------
+
+The builder walks the requests in acceptance order and each request's slots
+in address order. It reads the header-store word once for each request. The
+first completion ends at the first RCB boundary after the start address,
+unless the start lies on one, and every later completion carries MPS bytes or
+the rest. Every completion after the first therefore starts line-aligned, and
+only the first one is shifted by the byte aligner. A completion starts only
+when every line that it would carry is either filled or faulted. Its header
+then already knows where a fault cuts the request and whether to set EP.
+
+3.5 Rate
+--------
+
+With every lookup hitting and both ready inputs high, one fragment is issued
+and one beat sent per cycle. A 512-byte read at MPS 512 is one completion of
+eight beats.
+
+Full rate needs a free request ID for every eight cycles. An ID is held for
+the fabric latency L plus the cycles that the request spends in intake, issue
+and the builder, which are budgeted as the following table gives.
+
+=============================================================  ==========
+Interval                                                       Cycles
+=============================================================  ==========
+allocation to fragment 0 on fab_req\_                          2
+fragments 1 to 7 on fab_req\_                                  7
+fabric latency of fragment 7                                   L
+input register and bank write, filled bit set                  2
+builder finds the last line filled and loads the completion    2
+ID release to the tracker                                      1
+margin                                                         2
+total                                                          L + 16
+=============================================================  ==========
+
+NUM_REQ IDs therefore sustain full rate up to 8 x NUM_REQ - 16 cycles of
+fabric latency, 496 cycles at NUM_REQ 64. A slot is held for about as long as
+its request's ID, so the ring of 512 slots gives the same bound.
+
+The header store is single-ported and takes one write and one read for each
+request. The write goes first. Reads of a single line are therefore limited
+to one request every two cycles (28.8 GB/s), and full rate holds for reads of
+two lines and more.
+
+3.6 Misses and Walks
+--------------------
+
+A fragment that misses is parked in the replay queue (NUM_PARKED entries). A
+miss to a page that has a walk outstanding joins that walk, and otherwise the
+replay queue opens a walk in its walk table (NUM_WALKS entries) and sends a
+WALK. A walk stays visible to the lookups behind the tag read for two cycles
+after its fill, so that no page is walked twice. A miss that finds the replay
+queue full, or needs a walk while every walk ID is in use, holds the fragment
+stream until an entry frees. Fills take the tag macros ahead of lookups, so a
+held stream never blocks the fill that frees an entry.
+
+A fill releases the fragments parked on its walk to the fabric issue with the
+fill's physical page, without a second lookup. Replays have priority over hits
+at the issue. A fill without the fault bit is also written into the cache.
+The tag macros have no write mask, so a fill reads its set's row and writes it
+back with the new way, taking two tag cycles ahead of lookups. A lookup of the
+same set in flight is compared with the filled way as well.
+
+3.7 Invalidations
+-----------------
+
+An invalidation clears every way that matches, by hit vector, and an assertion
+checks that at most one way ever hits. It also marks every outstanding walk
+for its page as stale. The first fill of a stale walk is discarded, neither
+cached nor releasing fragments, and the walk is sent again with the same walk
+ID.
+
+The acknowledgement waits until every fragment translated before the
+invalidation has returned on fab_rsp\_. ibr_xlate keeps two epoch counters and
+an epoch bit for each slot. A fragment is counted when it is translated for
+issue, in the compare stage for a hit and as it leaves the replay queue for a
+released replay. Its slot's epoch bit takes the current epoch, and that
+epoch's counter is incremented. A faulted fragment is never issued and never
+counted. Each return event decrements the counter named by its slot's
+epoch bit. An invalidation is applied in the compare stage, in order with the
+lookups, and switches the current epoch. Its INV_ACK is sent once the other
+epoch's counter reads zero.
+
+An invalidation is applied only when the older epoch's counter is zero, so at
+most two epochs are ever open. This also covers an invalidation that the
+IOMMU sends again after a link reset, while the older epoch may still hold
+reads. An invalidation is also applied only after every fragment released by
+an earlier fill has left the replay queue, so that released replays are
+counted in the epoch of their fill.
+
+3.8 Faults and Poisoned Returns
+-------------------------------
+
+A fault fill, or a cached page without read permission, marks the fragment
+faulted, and a flt event sets the faulted bit of its slot. Every fragment ends
+either issued, when its return resolves it, or faulted. None is dropped.
+
+The fault point is the first faulted line rounded down to an RCB boundary, and
+no earlier than the request's start. The builder sends the data before it as
+completions cut at the usual boundaries, then one Completer Abort with the
+remaining byte count. The slots after the fault point are released in ring
+order as each one is resolved, so a late return always lands in its own
+slot. The request ID is released when the last slot is. With fault_report set,
+ibr_xlate sends one FAULT for the first of the request's fragments to be
+marked faulted.
+
+A return with fab_rsp_err sets the error bit of its slot, and the completion
+that carries the line is sent with EP set.
+
+4. Memories
+===========
+
+The block contains 24 single-ported macros from the kit's fakeram set,
+organised as the following table gives.
+
+========================  ===============  =====  ================================================
+Instances                 Macro            Count  Organisation
+========================  ===============  =====  ================================================
+u_xlate/u_tag0..3         fakeram7_64x256  4      64 sets, two ways of 128 bits in each row. Way w
+                                                  lies in u_tag(w/2), bits 127:0 for even w and
+                                                  bits 255:128 for odd w.
+u_reasm/u_bank<b>_lo/_hi  fakeram7_64x256  16     8 banks of 64 lines, the low and high 256 bits
+                                                  of each line in the _lo and _hi macro
+u_replay/u_payload0..1    fakeram_32x46    2      32 entries of 92 bits
+u_cpl/u_hdr_store0..1     fakeram7_64x28   2      64 entries of 56 bits (section 2.2), indexed
+                                                  by request ID
+========================  ===============  =====  ================================================
+
+Each name is the wrapper's instance, and the macro is u_ram inside it. A way
+holds the 62-bit tag, PA[51:12] and the read permission. Its valid bit is kept
+in flops so that a reset clears the cache.
+
+Each macro has one user at a time. Fills and invalidations take the tag macros
+ahead of lookups. Returns take a bank ahead of the gather only when the return
+buffer is full. Header-store writes go ahead of reads.
+
+The kit's views of fakeram7_64x256 and fakeram7_64x28 are black boxes, so the
+project writes its own behavioural models of all three macros. A read returns
+the old word one cycle after ce, and rd_out is unknown after a cycle with ce
+low. The macros have typical timing views only, so they carry a derate of 10%
+early and late, and every figure that rests on them is an estimate.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+core_clk and walker_clk are asynchronous. Only the walker link crosses between
+them, through two FIFOs with Gray-coded pointers whose synchronizers are
+ibr_sync instances. All SRAMs are on core_clk.
+
+5.2 Reset Synchronizers
+-----------------------
+
+Both reset pins are asynchronous and active low. Each reaches each clock
+domain through a reset synchronizer of its own, which makes the four listed in
+the following table.
+
+=================  ============  ==========  ===================================================
+Output             Input         Clock       Resets
+=================  ============  ==========  ===================================================
+core_reset         core_rst_n    core_clk    the whole core domain, including the core half of
+                                             the walker link
+walker_reset_core  walker_rst_n  core_clk    the core half of the walker link, the cache valid
+                                             bits, the walk state of the replay queue and the
+                                             pending INV_ACKs
+core_reset_walker  core_rst_n    walker_clk  the walker half of the link
+walker_reset       walker_rst_n  walker_clk  the walker half of the link
+=================  ============  ==========  ===================================================
+
+In each synchronizer two flops with asynchronous clear synchronize the
+release. They are the only flops in the design with an asynchronous reset,
+because the kit's scan flops have none. Two ordinary flops follow them, so that
+the assertion too reaches the logic on a clock edge and every reset path is
+timed as a synchronous path. The reset output therefore asserts at the second
+clock edge after the pin falls and releases at the fourth edge after the pin
+rises. In scan mode the pin bypasses the two clearing flops.
+
+5.3 Each Reset Alone
+--------------------
+
+The walker link is one reset domain, so either reset clears both of its
+halves. What each reset does when asserted alone is given in the following
+table.
+
+=============  ===================================================================================
+Reset          Effect
+=============  ===================================================================================
+core_rst_n     The core domain returns to idle (configuration registers, request IDs, slots,
+               cache valid bits, walks, replay queue, epoch counters and return credits). The
+               walker link is reset and performs its link reset. Requests in progress are lost.
+walker_rst_n   The walker link is reset and performs its link reset, and every cache valid bit is
+               cleared. Requests, parked fragments and walks are kept. Every outstanding walk loses
+               its stale mark and is sent again after LINK_RESET_ACK. Pending INV_ACKs and unsent
+               FAULTs are discarded.
+=============  ===================================================================================
+
+While either half of the link is in reset, wlk_req_valid and wlk_rsp_ready
+are low. The link then sends LINK_RESET and sends nothing else until
+LINK_RESET_ACK arrives. Every flit carries a start bit, so a reset in the
+middle of a message cannot leave the IOMMU waiting for the rest of it.
+
+5.4 Clock Gating
+----------------
+
+Register groups that share an enable are clocked through ibr_clock_gate, so
+that idle units and idle tracker entries stop their clocks. The wrapper's
+force_on input is its domain's synchronous reset. The gate is forced open
+while the reset is asserted so that every gated flop receives its reset, and
+an unknown enable at power-up cannot keep a flop unreset.
+
+5.5 Modes
+---------
+
+The block has two modes, set as the following table gives.
+
+=====  =======  =========  ==========  ==========
+Mode   scan_en  scan_mode  core_clk    walker_clk
+=====  =======  =========  ==========  ==========
+func   0        0          1.1111 ns   1.6667 ns
+shift  1        1          10 ns       10 ns
+=====  =======  =========  ==========  ==========
+
+In shift mode both clocks are driven by the tester. The scan flops are
+inserted in the layout, after synthesis, and scan_out is tied low until then.
+Sixteen chains are balanced to within one flop and ordered by placement, about
+800 flops each at the planned flop count (estimate). A chain that passes from
+one clock domain to the other does so through a lockup latch. No chain ends on
+a synchronizer's first stage, so a value that the first stage caught from the
+other domain passes at least one more flop before it reaches scan_out.
+
+6. Size
+=======
+
+Area follows NUM_REQ, the number of outstanding requests, which may be set
+from 48 to 64. The target is about 50,000 placed standard cells, fill, tap
+and decap cells aside. The estimate by unit is given in the following table.
+
+=======================================  ================
+Unit                                     Cells (estimate)
+=======================================  ================
+ibr_intake                               3,000
+ibr_tracker                              8,000
+ibr_xlate                                5,000
+ibr_replay and ibr_walker_link           4,000
+ibr_issue                                1,000
+ibr_reasm                                8,000
+ibr_cpl                                  11,000
+total at synthesis                       40,000
+repair, clock tree and scan buffers      about 10,000
+total placed                             about 50,000
+=======================================  ================
+
+The per-slot bits sit in ibr_reasm and the slot base is implicit, so the split
+between the tracker and the reassembly buffer is the least certain part of
+the estimate. NUM_REQ is
+planned at 64 and set once, from the first synthesis count times its measured
+growth to placement, to come nearest to 50,000 cells. It moves the count by
+only about 2,000 cells, so a larger miss is reported as a corrected estimate,
+and the design is neither padded nor cut. Hold buffers on SRAM inputs would
+come on top, and the clock plan avoids them (section 9). The specification's
+ceiling of 100,000 cells bounds the synthesized netlist.
+
+The outline is derived as the following table gives.
+
+==================================================  ================
+Quantity                                            Value
+==================================================  ================
+20 x fakeram7_64x256 (33.25 x 46.8 um)              31,122 um2
+2 x fakeram_32x46 (6.08 x 11.2 um)                  136 um2
+2 x fakeram7_64x28 (14.63 x 6.0 um)                 176 um2
+macros                                              31,434 um2
+standard cells (estimate)                           about 8,000 um2
+core at 46% starting utilization                    about 85,700 um2
+height, with the width twice the height             about 207 um
+width                                               about 414 um
+==================================================  ================
+
+The outline of about 414 um by 207 um is the starting estimate. It is fixed
+from the first synthesis by the same derivation, and joins the
+specification's limits at RTL freeze. The keep-out (section 7) takes about
+1,700 um2 of the core.
+
+7. Floorplan
+============
+
+7.1 Regions
+-----------
+
+The floorplan follows the data flow. Its regions, at the starting outline,
+are given in the following table.
+
+================================  ==========================================================
+Region                            Placement
+================================  ==========================================================
+keep-out                          square of side 0.2 H (about 41 um) centred at x = 0.4 W,
+                                  y = 0.5 H, blocked for cells and for M1 to M7
+reassembly buffer                 east, from x of about 216 um, a 4 by 4 array of
+                                  fakeram7_64x256. Columns 1 and 2 face each other across
+                                  channel A (banks 0 to 3), columns 3 and 4 across channel
+                                  B (banks 4 to 7). Each bank is the pair of macros in one
+                                  row across its channel.
+return strip                      between column 4 and the east edge, with the return
+                                  input register and the return buffer
+translation cache                 north-west, a 2 by 2 array facing one channel that holds
+                                  the compare logic, near the intake
+replay queue and walker link      north, between the keep-out and the reassembly buffer,
+                                  under the wlk\_ pins
+completion builder                south-west, with the header store. The gather bus runs
+                                  west from the reassembly buffer south of the keep-out.
+intake and tracker                west, north of the keep-out's row, near the pcie_hdr\_
+                                  pins
+================================  ==========================================================
+
+The bank mux is a 4 to 1 mux in the middle of each channel followed by a
+2 to 1 stage, because no single mux can lie near all 16 macros.
+
+The fakeram pins all lie on one vertical edge of the macro, so every macro is
+placed R0 or MY, with its pins facing its channel. Scan flops are padded
+(section 7.3), which crowds the flop-dense tracker and replay queue, so their
+regions are given room for it.
+
+7.2 Pins
+--------
+
+Pins are placed by edge and layer as the following table gives. Pins on the
+north and south edges keep off the reserved M7 tracks.
+
+=====  =================================  ========  ====================================
+Edge   Ports                              Layers    Position
+=====  =================================  ========  ====================================
+west   pcie_hdr\_ (130 pins)              M4, M6    north third of the edge
+west   pcie_cpl\_ (628 pins)              M4, M6    rest of the edge
+east   fab_req\_ (57 pins)                M4, M6    north part of the edge
+east   fab_rsp\_ (524 pins)               M4, M6    rest of the edge
+north  wlk\_ (70 pins), walker_clk,       M5, M7    between the keep-out and the
+       walker_rst_n                                 reassembly buffer
+south  core_clk, core_rst_n, scan\_       M5, M7    around the middle of the edge
+=====  =================================  ========  ====================================
+
+7.3 Manufacturability Rules
+---------------------------
+
+The rules are applied by script at build time as blockages, padding and layer
+settings on the installed kit, so the kit's own decks still hold. They are:
+
+- Every fourth M7 track is a routing blockage from the south edge to the north
+  edge, reserved for chip routing over the block.
+- Scan flops, full adders and four-input AOI and OAI cells get one site of
+  padding on each side. The cells are found by a query of their pins (SI and
+  SE inputs, inputs A, B and CI with two outputs, or an AOI or OAI name with
+  four inputs).
+- Clock nets above the leaf level route on M5 to M7, pins aside.
+
+Signals route on M1 to M7. Three counts must read zero on the routed database:
+clock trunk wire below M5 beyond pin access, padding violations, and signal
+wire on reserved tracks.
+
+8. Power Grid
+=============
+
+8.1 Structure
+-------------
+
+The grid is the cells' M1 and M2 rails, horizontal straps on M8 and vertical
+straps on M9. The M9 straps are the block's supply pins. Via stacks join the
+M9 straps to the rails they cross and to the M8 straps, and every stack keeps
+its M7 landing off the reserved tracks. The M9 straps are placed at a
+multiple of the reserved-track period (0.256 um), so that every stack lands
+at the same place between two reserved tracks. Each macro's M4 supply pins
+are horizontal, as the M8 straps are, so they are tied by vertical M5 straps
+over the macro and joined by via stacks to the M8 straps above it.
+
+8.2 Static IR Drop
+------------------
+
+The specification allows 3% of the supply on VDD and on VSS, which is 21 mV
+at the typical corner's 0.7 V. Because the top level's drop adds to the
+block's own, the block's grid is planned for at most 2%, or 14 mV (Breccia-IBR
+Integration Notes, section 7). The load is taken as given in the following
+table.
+
+=============================================  ==============  ==============
+Load                                           Power           Current
+=============================================  ==============  ==============
+20 x fakeram7_64x256 at 5 mW                   100 mW          143 mA
+4 smaller macros at 1 mW                       4 mW            6 mA
+standard cells at full rate (plan estimate)    about 50 mW     about 71 mA
+=============================================  ==============  ==============
+
+The supply is taken as fed along the M9 straps, which are the pins at which
+the top level feeds the block, so the drop lies in the via stacks and the
+layers below. Cells cover about 15% of the area outside the
+macros on average and up to 60% where they are dense, so the densest rows
+draw about four times the average. A VDD rail every 0.54 um then carries up to
+about 2.9 uA per um of its length. The M2 rail has 46 ohm per um, M1 being
+neglected, and a single-cut stack from M9 to M2 about 80 ohm.
+
+A rail segment between two M9 straps at pitch p is fed from both ends, so its
+worst drop is j r p^2 / 8, where j is the rail's current per um and r its
+resistance per um, and each stack carries j p. The drops for two
+pitches are given in the following table.
+
+==========  =================  ==============  ====================
+M9 pitch    Rail segment       Via stack       Total
+==========  =================  ==============  ====================
+40 um       26.7 mV            9.3 mV          36 mV (5.1%)
+20 um       6.7 mV             4.7 mV          11.4 mV (1.6%)
+==========  =================  ==============  ====================
+
+The M9 strap pitch is therefore held to 20 um or less, a plan figure. The M8
+straps are placed at a pitch of about 10 um (plan figure), which puts four or
+more straps across each 46.8 um macro and keeps their own drop under 1 mV. A
+fakeram7_64x256 draws about 7 mA, so its stacks from M8 to its M4 pins must
+come to no more than about 0.7 ohm on each net, which is about 60 single-cut
+stacks (5 mV). The sign-off analysis replaces these estimates once the
+workload run gives the cells' activity.
+
+9. Clock Tree
+=============
+
+Each clock has one tree with its trunk on M5 to M7. The targets, which hold at
+every corner and are measured by the project's skew script, are given in the
+following table.
+
+=================================  ======================  ======================
+Target                             core_clk                walker_clk
+=================================  ======================  ======================
+source pin                         middle of the south     north edge, beside the
+                                   edge                    wlk\_ pins
+insertion delay                    350 ps                  350 ps
+skew over registers                80 ps                   80 ps
+port registers from mean arrival   40 ps at most           40 ps at most
+SRAM clock pins, early             40 to 60 ps             no SRAMs
+=================================  ======================  ======================
+
+The SRAM clock pins arrive early by the given amount against the registers
+that drive them. The insertion delay is set to balance the block with the
+port's neighbours. Port registers are held closer than the skew target because sign-off holds
+them to 5% of the period (55.6 ps for core_clk), and an 80 ps tree could put
+them 62 ps from the mean.
+
+Every fakeram input needs 50 ps of hold, 55 ps with the derate, and there are
+5,458 such pins (address, data and control of the 24 macros). A buffer chain
+on each would cost over 20,000 cells. The SRAM clock pins are therefore hung
+on the register tree at a point that clocks them 40 to 60 ps ahead of the
+registers that drive them. This is a designed offset, which the skew script
+reports apart from the register skew. It gives the read paths out of the
+macros that much more time and takes it from the paths into them, which start
+at a register and carry little logic.
+
+10. Timing Budgets
+==================
+
+10.1 Ports
+----------
+
+Every port is registered with no logic between the pin and the register. The
+port budgets are the specification's, and the time left inside the block
+after the outside delay and the setup uncertainty is given in the following
+table. Hold uncertainty is 8 ps on both clocks.
+
+==================  =====  ======  ===========  ===========  ===========
+Interface           In     Out     Setup        Left for     Left for
+                                   uncertainty  input path   output path
+==================  =====  ======  ===========  ===========  ===========
+west (core_clk)     500    450     30           581          631
+east (core_clk)     555    500     30           526          581
+north (walker_clk)  667    667     50           950          950
+==================  =====  ======  ===========  ===========  ===========
+
+All figures are in ps. Setup and hold are checked in both modes at the slow
+corner (SS, 0.63 V, 100 C) and at the fast corner (FF, 0.77 V, 0 C), with 5%
+derates early and late on cells and nets.
+
+10.2 Internal Paths
+-------------------
+
+The tag compare path runs from the tag macro's clock through its 218 ps
+clock-to-output (240 ps derated), the wire from the farthest tag macro, the
+62-bit compare and the 8-way select into the hit register. The bank mux path
+runs from a bank macro's clock through the 4 to 1 channel mux, about 120 um of
+wire from the farthest macro and the 2 to 1 stage into the gather line
+register. Both are planned at about 700 ps (estimate) against the 1081 ps left
+after setup uncertainty, before the early SRAM clock gives them more. The 512-bit gather bus
+crosses about 200 um between registers (plan figure), and the 512-bit return bus fans out
+from the return strip to all 16 bank macros in one cycle.
+
+10.3 Clock Crossings
+--------------------
+
+The Gray pointer bits that cross into a synchronizer's first stage, and the
+FIFO data read in the other domain, are bounded at one core_clk period
+(1111 ps) by set_max_delay with -ignore_clock_latency. The written reason is
+that the bound keeps every bit of a pointer within one cycle of the others,
+so a synchronizer never sees more than one bit in change, and that the FIFO
+data settles before its pointer has passed the synchronizer. Hold is not
+checked on these paths, because the synchronizer and the pointer order settle
+it. The reset pins are bounded to the clearing flops of their synchronizers
+in the same way.
+
+10.4 Threshold Voltages
+-----------------------
+
+SLVT cells are at most 35% of the cell count. LVT is unrestricted.
+
+11. Verification and Sign-off Plan
+==================================
+
+The Interface Specification and a SystemVerilog reference model come before
+the RTL. The replay and completion ordering rules are model-checked in Murphi
+before the RTL of the replay queue and completion builder is written, with one
+model of the messages and one of the lookup pipeline with its tables, each at
+the smallest size at which requests collide. make model runs them outside CI.
+Each counterexample becomes a testbench case.
+
+The self-checking testbench is written from the Interface Specification by an
+author other than the RTL's, with the reference model as its scoreboard. Its
+runs are listed in the following table.
+
+============  ====================================================================
+Run           Content
+============  ====================================================================
+workload      512-byte reads that hit, MPS 512, 496 cycles of fabric latency. It
+              prints the throughput figure over its steady-state window and gives
+              the activity for power.
+latency       header to fab_req_valid of a hitting fragment on an idle block
+mixed         reads of every length and alignment, 3DW and 4DW headers, page
+              crossings, and the rate of single-line reads
+miss_fault    misses, walk merging, fills of both ways of one row, misses around a
+              fill, fault fills, pages without read permission, a faulting first
+              page of a page-crossing read under long fabric latency
+inval         invalidations in mid-request at RCB 64 and 128, under fabric
+              back-pressure, against outstanding walks and against reads still in
+              the fabric
+poison        fab_rsp_err on the first, a middle and the last line of a completion
+backpressure  ready low on every output link and gaps on every input link
+config        configuration packets with reads in flight
+core_reset    core reset alone in mid-traffic, then an access in the first cycle
+              after it ends
+walker_reset  walker reset alone in mid-traffic and in mid-message, then an access
+              in the first cycle after it ends
+random        a random mix of all of the above
+============  ====================================================================
+
+There is one level, breccia_ibr, with the modes func and shift, configured in
+signoff/ with the specification's limits. Sign-off checks the testbench on
+RTL and netlists, equivalence, clock-domain crossings, timing in both modes at
+the slow and fast corners, the layout, the power grid and static IR drop.
+The project's own scripts measure the rest:
+
+- the scan shift simulation through every chain
+- the four-state reset simulation on the RTL and on the netlist, in which no
+  control output is unknown after reset
+- the floorplan check of the placed design (utilization, keep-out, pin sides,
+  macro orientation, chains and routing layers), run in CI
+- the skew script (insertion delay, register skew, port registers and the
+  SRAM clock offset at every corner)
+- the SLVT share
+- the three manufacturability counts on the routed database
+- the hold buffer count of the first clock tree run
+- the first synthesis and placement counts, which set NUM_REQ
+- the placed timing of the gather path
+
+Each of them fails when it cannot run. No figure in this document is a
+measured result yet.

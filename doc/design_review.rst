@@ -1,0 +1,215 @@
+==================================
+Breccia-IBR Design Review
+==================================
+
+The plan of Breccia-IBR, which has since become the Breccia-IBR Design
+Specification, was reviewed before any design work by reviewers who had no
+part in it and were given only the customer's requirements and the plan. They
+worked concrete cases through it, recomputed its budgets, and reported only
+the faults that they could show with a failing case. The plan was then fixed,
+and the fixes stand in the Design Specification and in the Breccia-IBR
+Interface Specification. No requirement was eased. The findings are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 35 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - The tag macros have no write mask. A fill of way 5 in set 9 rewrites
+       the whole row of its macro, so way 4 in the same row loses its tag and
+       page while its valid flop stays set.
+     - A fill reads the row and writes it back with the new way, taking two
+       tag cycles ahead of lookups. A lookup of the same set in flight is
+       compared with the filled way.
+     - miss_fault run, and the at-most-one-hit assertion in every run
+       (planned)
+   * - R2
+     - high
+     - core_rst_n alone. The walker half of the link keeps its pointers and
+       sends stale flits, the core reads used fills again, and a stale fill
+       completes a new walk with the wrong page. Late fabric returns set the
+       filled bits of reused slots, and the fabric's credits count twice.
+     - The walker link is one reset domain behind four reset synchronizers.
+       A link reset handshake comes before any walk, and the IOMMU sends no
+       response to older messages. The PCIe controller and the fabric agent
+       are reset with the core.
+     - core_reset run (planned)
+   * - R3
+     - high
+     - walker_rst_n alone drops a queued invalidation, so a translation that
+       the IOMMU withdrew stays valid. A walk sent again and a late fill give
+       one walk two fills.
+     - A walker reset clears every cache valid bit. Walks are sent again only
+       after the link reset handshake.
+     - walker_reset run (planned)
+   * - R4
+     - high
+     - A fragment that hit page P waits 50 cycles with fab_req_ready low. The
+       invalidation of P is acknowledged meanwhile, and the fragment then
+       reads a freed page.
+     - The acknowledgement waits until every fragment translated before the
+       invalidation has returned on fab_rsp\_ (tightened by S3 below).
+     - inval run with fabric back-pressure (planned)
+   * - R5
+     - medium
+     - RCB 128, a 512-byte read at 0x5000. Lines 0 to 2 hit, an invalidation
+       lands, and line 3 faults. The data would end at 0x50C0, off the RCB
+       boundary.
+     - The fault point is the first faulted line rounded down to an RCB
+       boundary, and the Completer Abort carries the remaining byte count.
+     - inval run at RCB 64 and 128 (planned)
+   * - R6
+     - medium
+     - A fill retires walk W0 for page P while fragment G of P, which read the
+       tags a cycle earlier, misses and starts W1. Two ways then hold P, and
+       an encoded hit index selects a third way.
+     - A walk stays visible for two cycles after its fill. An invalidation
+       clears every matching way by hit vector, and an assertion checks that
+       at most one way hits.
+     - protocol model of the lookup pipeline, and miss_fault run with misses
+       to one page around its fill (planned)
+   * - R7
+     - medium
+     - A read at 0x3F00 crosses two pages. Page 3 faults at once while page
+       4's fragments are in the fabric. The request's ID and slots are
+       released at the Completer Abort, and page 4's late returns land in the
+       slots of a newer request.
+     - Every fragment ends either issued or faulted, never dropped. The slots
+       after the fault point are released only as each is resolved, and the
+       request ID only with the last of them.
+     - miss_fault run with a faulting first page and long fabric latency
+       (planned)
+   * - R8
+     - medium
+     - The eighth line of a 512-byte completion returns with fab_rsp_err set
+       after the header has left. The poisoned data goes out with EP clear,
+       and no flop keeps the error.
+     - Each slot has an error bit, and a completion starts only when every
+       line that it carries is filled.
+     - poison run (planned)
+   * - R9
+     - medium
+     - A request ID lived for the fabric latency plus 22 cycles, so full rate
+       held only up to about 488 cycles of fabric latency.
+     - The ID is released once the builder has loaded its last completion,
+       and slots are released as they are gathered. The overhead is at most
+       16 cycles, so full rate holds up to 8 x NUM_REQ - 16 cycles (496 at
+       NUM_REQ 64).
+     - workload run (planned)
+   * - R10
+     - medium
+     - An idle unit's clock gate latches an unknown enable at power-up, so its
+       flops never see their synchronous reset and pcie_cpl_valid stays
+       unknown.
+     - The clock-gate wrapper forces its enable while its domain's reset is
+       asserted.
+     - four-state reset simulation on RTL and netlist (planned)
+   * - R11
+     - medium
+     - An 80 ps skew tree can put the pcie_hdr\_ registers 62 ps from the mean
+       arrival, beyond the sign-off's port register bar of 55.6 ps.
+     - Port registers lie within 40 ps of their clock's mean arrival at every
+       corner.
+     - skew script (planned)
+   * - R12
+     - medium
+     - The 5,458 SRAM input pins each need about 63 ps of hold at the fast
+       corner, which would take 22,000 to 27,000 hold buffers.
+     - The SRAM clock pins are clocked 40 to 60 ps ahead of the registers
+       that drive them, as a designed offset reported apart from the register
+       skew.
+     - hold buffer count of the first clock tree run (planned)
+   * - R13
+     - low
+     - The unit estimates add up to 40,000 cells at synthesis, while NUM_REQ
+       was to bring synthesis to 50,000, and NUM_REQ moves the count by only
+       about 2,000 cells.
+     - The target is 50,000 placed cells. NUM_REQ is set from the synthesis
+       count times its growth, and a larger miss is reported as a corrected
+       estimate.
+     - first synthesis and placement counts (planned)
+   * - R14
+     - low
+     - No single 8 to 1 bank mux can lie within 90 um of all 16 bank macros,
+       whose rows span 140 um and whose channels lie 87 um apart.
+     - A 4 to 1 mux in each channel is followed by a 2 to 1 stage, with about
+       120 um of wire budgeted.
+     - placed timing of the gather path (planned)
+   * - R15
+     - low
+     - The single-ported header store needs a write and a read for each
+       request, so 64-byte reads run at one request every two cycles
+       (28.8 GB/s).
+     - None. It is stated as a limit, because full rate is required for
+       512-byte reads.
+     - mixed run, rate of single-line reads (planned)
+
+A later review of the fixed plan found the cases in the following table. Each
+is fixed in both specifications.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 30 8 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - S1
+     - core_rst_n falls a few picoseconds before a walker_clk edge while the
+       link is sending. The synchronizer output follows at once and reaches
+       the synchronous resets of the walker half through paths that no timing
+       check covers, so at that edge some flops take the reset, others do not
+       and some go metastable. wlk_req_valid can then rise for one cycle with
+       a garbled flit, which the IOMMU, not being reset with the core, takes.
+     - Two ordinary flops follow each reset synchronizer, so that the reset
+       also asserts on a clock edge and every reset path is timed.
+     - fixed
+     - core_reset and walker_reset runs (planned)
+   * - S2
+     - A walk for page P is outstanding when the IOMMU changes P's mapping and
+       invalidates it. The block has nothing cached and acknowledges at once.
+       The fill, read from the old page table, then arrives and installs the
+       withdrawn translation.
+     - An invalidation marks every outstanding walk for its page as stale.
+       The first fill of a stale walk is discarded and the walk is sent again
+       with the same walk ID.
+     - fixed
+     - inval run (planned)
+   * - S3
+     - A read of page P has been accepted by the fabric but not yet returned
+       when the invalidation of P is acknowledged. The IOMMU reuses the page,
+       and the late read returns another owner's data.
+     - The acknowledgement waits until every fragment translated before the
+       invalidation has returned on fab_rsp\_, counted by two epoch counters
+       and an epoch bit for each slot.
+     - fixed
+     - inval run with long fabric latency (planned)
+   * - S4
+     - walker_rst_n is asserted after the first flit of a WALK. After the
+       reset the block sends LINK_RESET, which the IOMMU takes as the second
+       flit of the unfinished WALK, so it never answers and the link stays
+       down.
+     - Every flit carries a start bit, and a start flit discards any
+       unfinished message.
+     - fixed
+     - walker_reset and core_reset runs (planned)
+   * - S5
+     - An INV waits in the block's response FIFO when walker_rst_n clears the
+       link. The invalidation is lost, and the IOMMU waits for its
+       acknowledgement forever.
+     - After LINK_RESET_ACK the IOMMU sends again every INV not yet
+       acknowledged. The block discards the acknowledgements pending at the
+       reset and treats the resent INVs as new.
+     - fixed
+     - walker_reset run (planned)
+
+None of the runs and scripts named above has run yet.

@@ -1,0 +1,185 @@
+==================================
+Breccia-IBR Integration Notes
+==================================
+
+1. Placement in the Chip
+========================
+
+Breccia-IBR sits between the PCIe controller of one x16 root port and the
+coherent fabric. The server processor has eight of them, one for each x16
+port, and each is the same hardened block. Its neighbours are given by edge
+in the following table.
+
+=====  ===========================  ==========================================  ==========
+Edge   Neighbour                    Interfaces                                  Clock
+=====  ===========================  ==========================================  ==========
+west   PCIe controller of the port  pcie_hdr\_ (headers in), pcie_cpl\_          core_clk
+                                    (completions out)
+east   fabric agent of the port     fab_req\_ (line reads out), fab_rsp\_        core_clk
+                                    (returns in, credits out)
+north  IOMMU page walker            wlk_req\_, wlk_rsp\_, walker_clk,            walker_clk
+                                    walker_rst_n
+south  clock, reset and test        core_clk, core_rst_n, scan\_                  none
+=====  ===========================  ==========================================  ==========
+
+The ports, protocols and messages are specified in the Breccia-IBR Interface
+Specification. Every input is captured in a register at the pin and every
+output is driven from a register.
+
+2. Resets
+=========
+
+core_rst_n and walker_rst_n are asynchronous and active low. Each can be
+asserted alone at any time, for at least four cycles of its own clock. Both
+the assertion and the release are taken on clock edges inside the block, and
+each pin reaches both clock domains, so both clocks must run while either
+reset is asserted.
+
+The PCIe controller and the port's fabric agent are reset with core_rst_n.
+This has the following consequences, on which the block relies:
+
+- No return of a read issued before a core reset arrives after it. The fabric
+  agent drops every such return.
+- The fabric's return credits restart from zero, and the block grants them
+  again after its reset ends (section 3).
+- The requests in progress at the reset are lost on both sides of the west
+  edge and get no completion.
+
+The IOMMU is not a reset partner of either pin. A reset of either pin resets
+the whole walker link, which then performs the link reset handshake of
+section 5.
+
+While the logic behind a port is in reset, the port accepts no transfer.
+pcie_hdr_ready, pcie_cpl_valid, fab_req_valid and fab_rsp_credit are low
+while the core domain is in reset, and wlk_req_valid and wlk_rsp_ready are
+low while either half of the walker link is. They stay low for a few cycles
+after the reset ends, until the reset synchronizers release.
+
+3. Fabric Return Credits
+========================
+
+The return link has no ready and is paced by credits. Seen from the fabric
+agent, it works as follows:
+
+- The agent holds no credits at reset.
+- After the block's core reset ends, the block grants RET_CREDITS (6) credits,
+  one for each cycle with fab_rsp_credit high. Afterwards it grants one credit
+  for each return that it has written.
+- The agent adds one credit for each cycle with fab_rsp_credit high, spends one
+  for each return, and sends a return only while it holds a credit. Its
+  counter must hold at least RET_CREDITS.
+- Every read accepted on fab_req\_ is returned exactly once, with the slot of
+  the read, in any order. fab_rsp_err marks the line's data as poisoned.
+
+The six credits cover a loop of four cycles and two returns delayed inside the
+block. Full rate therefore assumes that the agent can send a return in the
+cycle after it sees a credit pulse. A slower agent lowers the return rate and
+nothing else.
+
+4. Ready Latency
+================
+
+The output links pcie_cpl\_, fab_req\_ and wlk_req\_ have a ready latency of
+2 cycles. The receiver must accept every beat presented in cycle n for which
+it held ready high in cycle n-2. The PCIe controller and the fabric agent
+must therefore have room for two more beats when they lower ready. The block
+uses the latency to capture ready in a register before it acts on it.
+
+The input links pcie_hdr\_ and wlk_rsp\_ are ordinary valid/ready links. The
+sender holds valid and the data until the beat is transferred, and the block
+drives ready from a register and may lower it at any time.
+
+5. Walker Link
+==============
+
+The IOMMU must accept the block's messages without waiting for the block to
+take its responses. The block may have to send a message before it can take
+the next response, for example to send a stale walk again, so an IOMMU that
+waited could deadlock the link.
+
+Every flit carries a start bit. The IOMMU discards an unfinished message when
+a start flit arrives, so that a reset in the middle of a message cannot hang
+its decoder.
+
+When the link leaves reset, the block sends LINK_RESET and waits for
+LINK_RESET_ACK before any other message. The IOMMU's side of the handshake is
+as follows:
+
+- It answers LINK_RESET with LINK_RESET_ACK.
+- It sends no response to a WALK or INV that it received before the
+  LINK_RESET.
+- After LINK_RESET_ACK it sends again every INV that has not been
+  acknowledged. The block treats these as new invalidations and discards the
+  acknowledgements that were pending at the reset.
+
+An INV_ACK means that no read through the old translation is outstanding in
+the fabric or will be issued, so the IOMMU may reuse the page once it has the
+acknowledgement. The IOMMU may send the next INV before the previous one is
+acknowledged. The block applies them one at a time and holds wlk_rsp_ready low
+while it cannot take more.
+
+6. Clocks and Test
+==================
+
+core_clk enters at the middle of the south edge and walker_clk at the north
+edge beside the wlk\_ pins. The two clocks are asynchronous, and the block
+needs no phase relation between them. Each tree is built to the insertion
+delay of the Breccia-IBR Design Specification, section 9, against which the
+top balances the port's neighbours.
+
+In functional mode scan_en and scan_mode are held at 0. In shift mode both
+are 1, both clocks are driven by the tester at 10 ns, and scan_mode bypasses
+the reset synchronizers. The block has 16 scan chains on scan_in and scan_out.
+
+7. Physical Integration
+=======================
+
+The outline is a rectangle twice as wide as it is high, about 414 um by
+207 um as the starting estimate. It is fixed after the first synthesis. The
+pin edges and layers are given in the Breccia-IBR Design Specification,
+section 7.2.
+
+The top level places a process and thermal monitor inside the outline. Its
+keep-out is a square with sides of one fifth of the block height, centred 40%
+of the width from the west edge on the horizontal centre line. The block puts
+no cell there and no wire on M1 to M7, so the top can place and wire the
+monitor there.
+
+Every fourth M7 track is reserved for chip routing over the block. The block
+puts no wire on these tracks anywhere from the south edge to the north edge,
+and the reserved tracks that cross the keep-out can carry the monitor's
+wires.
+
+The supply pins are the block's vertical M9 straps, for VDD and for VSS, and
+the top connects to them along their length. M8 and M9 carry the block's grid
+and no signals.
+
+The specification's static IR drop limit of 3% applies from the top's supply
+to every cell. The block's own drop adds to the top's drop down to the M9
+pins, so the limit is shared between the levels. The block's grid is planned
+for at most 2%, which leaves 1% to the top. Once the block is signed off, the
+top's share is 3% less the block's signed-off figure.
+
+8. Hand-off Views
+=================
+
+The Makefile builds the views in the following table from the routed
+database.
+
+=========  ========================================================================
+View       Content
+=========  ========================================================================
+GDS        layout of the routed block. The SRAM macros are references to the kit's
+           cells, which have no layout in the kit.
+LEF        abstract with the outline, the pins and their layers, obstructions on
+           M1 to M7 that leave the keep-out and the reserved M7 tracks open, and
+           the M9 supply pins
+Liberty    timing model of the block, one for each corner
+netlist    Verilog netlist of the routed block, scan chains included
+SPEF       parasitics extracted from the routed block
+SDC        constraints of the block, one set for each mode (func and shift)
+=========  ========================================================================
+
+The SRAM macros have typical timing views only. Every path through them
+carries a derate of 10%, and the Liberty figures that rest on them are
+estimates.
