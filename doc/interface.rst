@@ -325,7 +325,7 @@ Type   Message      Flits  Flit 0                                  Flit 1 [30:0]
 1      WALK         3      [27:25] walk ID, [15:0] requester ID    IOVA[42:12]         [20:0] IOVA[63:43]
 2      FAULT        3      [15:0] requester ID                     IOVA[42:12]         [20:0] IOVA[63:43]
 3      INV_ACK      1      [7:0] invalidation tag                  --                  --
-7      LINK_RESET   1      --                                      --                  --
+7      LINK_RESET   1      [7:0] link reset token                  --                  --
 =====  ===========  =====  ======================================  ==================  ==================
 
 Messages from the IOMMU to the block are listed in the following table.
@@ -335,7 +335,7 @@ Type   Message          Flits  Flit 0                                          F
 =====  ===============  =====  ==============================================  ==============  =================
 1      FILL             3      [27:25] walk ID, [24] fault, [23] read allowed  PA[42:12]       [8:0] PA[51:43]
 2      INV              3      [23:16] invalidation tag, [15:0] requester ID   IOVA[42:12]     [20:0] IOVA[63:43]
-7      LINK_RESET_ACK   1      --                                              --              --
+7      LINK_RESET_ACK   1      [7:0] link reset token                          --              --
 =====  ===============  =====  ==============================================  ==============  =================
 
 8.2 Walks and fills
@@ -379,16 +379,22 @@ INV before the previous one is acknowledged.
 Either reset clears both halves of the walker link. While either half is in
 reset, wlk_req_valid and wlk_rsp_ready are low. When the link leaves reset,
 the block sends LINK_RESET and sends no other message until it has received
-LINK_RESET_ACK. It discards every message received before LINK_RESET_ACK,
-and a LINK_RESET_ACK that arrives while the link is up. The IOMMU handles
-the messages of each direction in order, so an acknowledgement owed for an
-earlier LINK_RESET always arrives before any response to a later WALK.
+the LINK_RESET_ACK that carries the same token. It discards every other
+message received before that acknowledgement, and every LINK_RESET_ACK with
+another token, whether the link is up or not.
 
-The IOMMU answers LINK_RESET with LINK_RESET_ACK. It sends no response to a
-WALK or INV that it received before the LINK_RESET. After LINK_RESET_ACK, it
-sends again every INV that has not been acknowledged. The block discards the
-acknowledgements that were pending at the reset, and treats the resent INVs as
-new ones.
+The token advances by one at every link reset and survives a reset of either
+domain alone, so that an acknowledgement still owed for an earlier
+LINK_RESET is never taken for the current one. It returns to 0 only when both
+resets are asserted together, as at power-up, when the IOMMU is reset too.
+More than 255 link resets while one acknowledgement is still owed are not
+supported.
+
+The IOMMU answers every LINK_RESET once, in order, with a LINK_RESET_ACK
+carrying its token. It sends no FILL for a WALK that it received before the
+LINK_RESET. After the LINK_RESET_ACK, it sends again every INV that has not
+been acknowledged. The block discards the acknowledgements that were pending
+at the reset, and treats the resent INVs as new ones.
 
 9. Resets
 =========
