@@ -1,0 +1,104 @@
+# ==============================================================================
+# pdn.tcl : power grid from M1 rails to M9 straps
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+set stage_dir $flow_dir/pdn
+file mkdir $stage_dir
+
+read_db $flow_dir/floorplan/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Placement of straps against the reserved tracks
+# ------------------------------------------------------------------------------
+
+# A via stack lands on M7 as wide as the upper strap. M9 straps and the macros'
+# M5 straps are therefore centred between two reserved tracks, where the
+# landing keeps clear of both. The track blockages come after the grid, since
+# the grid builder keeps its stacks a full track away from any blockage.
+set m7_tracks      [[$block findTrackGrid [[ord::get_db_tech] findLayer $reserved_layer]] getGridX]
+set m7_pitch       [expr {([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu)}]
+set reserved_pitch [expr {$reserved_period * $m7_pitch}]
+set free_center    [expr {[lindex $m7_tracks $reserved_first] / double($dbu) + $reserved_pitch / 2}]
+# Strap offsets place the strap's centre, counted from the grid's lower left.
+set core_x         [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m9_offset      [expr {fmod($free_center - $core_x + 100 * $reserved_pitch, $reserved_pitch)}]
+
+set m5_layer  [[ord::get_db_tech] findLayer M5]
+set m5_tracks [[$block findTrackGrid $m5_layer] getGridX]
+set m5_center ""
+foreach x $m5_tracks {
+    set distance [expr {abs(fmod($x / double($dbu) - $free_center, $reserved_pitch))}]
+    set distance [expr {min($distance, $reserved_pitch - $distance)}]
+    if {$m5_center eq "" || $distance < $best} {
+        set m5_center [expr {$x / double($dbu)}]
+        set best $distance
+    }
+    if {$x > 10 * $m5_m7_period * $dbu} break
+}
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# Rails join the M9 straps by via stacks, and the M9 straps are the block's
+# supply pins. M8 straps run over the macros only: across the rows they would
+# cover rails of both nets, and the rails under them would be left with no
+# stack to M9.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# Each macro gets M5 straps across its M4 supply pins, with an offset that puts
+# them on the common pitch of M5 and the reserved tracks, and M8 straps across
+# those, joined to the M9 straps above.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set x_low [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set offset [expr {fmod($m5_center - $x_low + 100 * $macro_m5_pitch, $macro_m5_pitch)}]
+    define_pdn_grid -name macro_$name -macro -instances [list [string map {. \\. [ \\[ ] \\] $ \\$} $name]] \
+        -grid_over_boundary
+    add_pdn_stripe -grid macro_$name -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $offset
+    set height [expr {[[$inst getBBox] getDY] / double($dbu)}]
+    set pitch  [expr {min($m8_pitch, $height / 2)}]
+    set width  [expr {min($m8_width, $pitch / 4)}]
+    add_pdn_stripe -grid macro_$name -layer M8 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+    add_pdn_connect -grid macro_$name -layers {M4 M5}
+    add_pdn_connect -grid macro_$name -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
+    add_pdn_connect -grid macro_$name -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $stage_dir/$net.grid.rpt
+}
+
+check_supply_pins
+
+write_db  $stage_dir/pdn.odb
+write_def $stage_dir/pdn.def

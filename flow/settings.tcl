@@ -1,0 +1,127 @@
+# ==============================================================================
+# settings.tcl : layout settings by stage
+# ==============================================================================
+
+set design_top   breccia_ibr
+set flow_dir     $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set sdc_func     $::env(SDC_FUNC)
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
+set sram_masters  {fakeram7_64x256 fakeram7_64x28 fakeram_32x46}
+set macro_lefs    [lmap master $sram_masters { string cat $platform_dir/lef/ $master .lef }]
+set slow_libs     {}
+foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend slow_libs [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
+    }
+}
+foreach master $sram_masters {
+    lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+set site_name     asap7sc7p5t
+set tap_master    TAPCELL_ASAP7_75t_R
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*
+                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set target_utilization 0.46
+set aspect_ratio       2.0          ;# die width over height
+set core_margin        2.16         ;# eight rows, 40 sites
+set row_height         0.270
+set site_width         0.054
+
+# Keep-out of the top's process and thermal monitor, as fractions of the die
+set keepout_side       0.2          ;# of the height
+set keepout_center_x   0.4          ;# of the width, from the west edge
+set keepout_center_y   0.5          ;# of the height
+set keepout_layers     {M1 M2 M3 M4 M5 M6 M7}
+
+# Macro groups: master, then a pattern on the instance path
+set tag_master         fakeram7_64x256
+set tag_pattern        {*u_xlate*}
+set bank_master        fakeram7_64x256
+set bank_pattern       {*u_reasm*}
+set bank_regexp        {u_bank(\d+)_(lo|hi)}
+set replay_master      fakeram_32x46
+set replay_pattern     {*u_replay*}
+set header_master      fakeram7_64x28
+set header_pattern     {*u_cpl*}
+
+# Reassembly buffer, 4 by 4 at the east edge
+set bank_channel       24.0         ;# between the two columns of a channel
+set bank_column_gap    4.0          ;# between the backs of channels A and B
+set return_strip       16.0         ;# return register strip at the east edge
+set bank_row_gap       1.08
+
+# Translation cache, 2 by 2 in the north-west
+set tag_west_offset    40.0         ;# intake strip along the west edge
+set tag_channel        20.0
+set tag_row_gap        1.08
+
+set macro_halo         2.0          ;# rows kept off every macro edge
+
+# ------------------------------------------------------------------------------
+# Rules of the yield team
+# ------------------------------------------------------------------------------
+
+set reserved_layer     M7
+set reserved_period    4            ;# every fourth track
+set reserved_first     0            ;# index of the first reserved track
+set padding_sites      1
+set clock_layers       M5-M7
+set signal_layers      M2-M7
+set routing_top_layer  M7
+set supply_layers      {M8 M9}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set side_layers        {M4 M6}      ;# west and east
+set end_layers         {M5 M7}      ;# north and south
+set pcie_hdr_share     [expr {1.0 / 3.0}]   ;# north third of the west edge
+set fab_req_share      0.15                 ;# north part of the east edge
+set walker_pin_span    24.0                 ;# um of the north edge for the link
+set south_pin_span     40.0                 ;# um of the south edge for clock, reset and scan
+set pin_edge_margin    4.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set m8_width           1.6
+set m8_pitch           10.8
+set m9_width           0.16
+set m9_pitch           5.12         ;# twenty reserved periods
+set macro_m5_width     0.120
+set macro_m5_pitch     3.072        ;# four M5 by M7 periods
+set m5_m7_period       0.768        ;# common pitch of M5 and the reserved M7 tracks
+set m8_m9_cut_pitch    0.114
+set m6_m7_cut_pitch    {0.34 0.08}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_enable_port   scan_en
+set reset_sync_pattern {*_reset_*sync.*}   ;# flops of the reset synchronizers
+set scan_swaps         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.60
+set setup_margin       0                 ;# ps kept beyond the SDC's uncertainty
+set clock_wire_layer   M5
+set worst_path_count   10
