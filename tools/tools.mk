@@ -56,6 +56,16 @@ define run_reset_x
 	    echo $$status > $(2).status
 endef
 
+# Shift of every scan chain of the netlist in the file list $(1) into the log
+# $(2), with the simulator's exit code in $(2).status.
+define run_scan_shift
+	mkdir -p $(dir $(2))
+	rm -f $(2) $(2).status
+	status=0; $(SIMULATOR) sim -f $(1) --top scan_shift_tb --seed 1 --threads 4 \
+	    -nospecify --timescale 1ns/1ps > $(2) 2>&1 || status=$$?; \
+	    echo $$status > $(2).status
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------------------
