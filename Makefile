@@ -13,12 +13,13 @@ THREADS      ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Entry points
 # ------------------------------------------------------------------------------
 
-.PHONY: help test ci model signoff clean
+.PHONY: help test ci ci-function ci-early model clean
 
 help:
 	@echo "make test      continuous integration checks (same as make ci)"
@@ -28,6 +29,21 @@ help:
 	@echo "make signoff   full rebuild and sign-off"
 
 test: ci
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Function checks of the sign-off command, the flow through placement with
+# its own stops, equivalence of the placed netlist, the early sign-off of
+# the placed layout, and the project's own checks that need no routing.
+ci: ci-function flow-ci eqcheck-ci ci-early reset-x-rtl reset-x-netlist vt-share check-cases
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-function
+
+ci-early: place
+	signoff run $(SIGNOFF_CFG) --early $(FLOW_DIR)/place/place.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
 
 # ------------------------------------------------------------------------------
 # Protocol models

@@ -65,7 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=sizes",
+      "+test=config",
+      "+test=misses",
+      "+test=invalidate",
+      "+test=poison",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=walker_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -169,10 +169,13 @@ page being translated on its own.
 --------------
 
 Headers are taken in order. A memory read is accepted only when a request ID
-is free and the slot ring has room for all of its lines, and it waits at the
-head of the header queue until then. A configuration packet or a dropped
-header behind it waits too. Each accepted read gets the next NUM_SLOTS-ring
-slots in order, one per line, and a request ID.
+is free, and it waits at the head of the header queue until then. Its
+fragments then take their slots one at a time, each waiting until the slot
+has been freed by the gather of an earlier request. A configuration packet or a dropped
+header behind it waits too. Each accepted read gets the next slots of the
+ring of NUM_SLOTS in order, one per line, and a request ID. After core reset
+the ring starts at slot 0. A read with Length above 1 and last DW byte
+enables of 0 is not legal PCIe, and its byte count is undefined.
 
 5. Configuration Registers
 ==========================
@@ -298,7 +301,9 @@ of beat i/16, with lane k in pcie_cpl_data[32k+31:32k]. pcie_cpl_dw_en[k] is 1
 for each lane that carries data, so only the last beat can have lanes
 disabled. Bytes inside a DW keep their order: byte j of a DW lies in bits
 [8j+7:8j] of its lane, as in fab_rsp_data, whose lane k is DW k of the line.
-pcie_cpl_hdr, pcie_cpl_sop and pcie_cpl_eop are valid with the beat.
+pcie_cpl_sop and pcie_cpl_eop are valid with every beat, and pcie_cpl_hdr
+with the beat that has sop set. While pcie_cpl_valid is low the other
+pcie_cpl\_ outputs carry no meaning, but are never unknown after reset.
 
 A Completer Abort is one beat with sop and eop high and pcie_cpl_dw_en zero.
 Its data lanes are undefined.
@@ -393,8 +398,9 @@ supported.
 The IOMMU answers every LINK_RESET once, in order, with a LINK_RESET_ACK
 carrying its token. It sends no FILL for a WALK that it received before the
 LINK_RESET. After the LINK_RESET_ACK, it sends again every INV that has not
-been acknowledged. The block discards the acknowledgements that were pending
-at the reset, and treats the resent INVs as new ones.
+been acknowledged, with its tag. The block discards the acknowledgements that
+were pending at the reset, and treats the resent INVs as new ones. Walks
+outstanding at a walker reset are sent again with their walk IDs.
 
 9. Resets
 =========

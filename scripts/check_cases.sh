@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# check_cases.sh : the own checks on their bad inputs
+# ==============================================================================
+
+set -u
+
+: "${CHECKS_DIR:=build/checks}"
+: "${FLOW_DIR:=build/flow}"
+: "${FLOW_HOME:=/opt/orfs/flow}"
+: "${PLATFORM_DIR:=$FLOW_HOME/platforms/asap7}"
+: "${SDC_FUNC:=constraints/breccia_ibr_func.sdc}"
+export FLOW_DIR PLATFORM_DIR SDC_FUNC
+
+cases_dir=$CHECKS_DIR/cases
+mkdir -p "$cases_dir"
+missed=0
+
+# expect NAME EXIT 'LINE PATTERN' ... -- COMMAND
+# The command must exit with EXIT and print a line matching each pattern.
+expect() {
+    local name=$1 exit_code=$2
+    shift 2
+    local patterns=()
+    while [ "$1" != "--" ]; do
+        patterns+=("$1")
+        shift
+    done
+    shift
+    local log=$cases_dir/$name.log
+    "$@" > "$log" 2>&1
+    local status=$?
+    local result="as expected"
+    [ "$status" -eq "$exit_code" ] || result="MISSED (exit $status, not $exit_code)"
+    for pattern in "${patterns[@]}"; do
+        grep -q -E -- "$pattern" "$log" || result="MISSED (no line '$pattern')"
+    done
+    echo "check_cases: $result $name"
+    if [ "$result" != "as expected" ]; then
+        grep -E '^[a-z_]+: ' "$log" | head -10
+        missed=$((missed + 1))
+    fi
+}
+
+cases=tests/cases
+
+# ------------------------------------------------------------------------------
+# Threshold voltages
+# ------------------------------------------------------------------------------
+
+expect vt_share_slvt_heavy 1 '^vt_share: FAIL SLVT +60\.0%' -- \
+    env CHECK_DB=$cases/vt_share_slvt_heavy.def openroad -exit scripts/vt_share.tcl
+expect vt_share_missing_layout 2 '^vt_share: FAIL cannot run' -- \
+    env CHECK_DB=$cases/no_such_layout.def openroad -exit scripts/vt_share.tcl
+
+# ------------------------------------------------------------------------------
+# Manufacturability counts
+# ------------------------------------------------------------------------------
+
+expect manufacturability_violations 1 \
+    '^manufacturability: FAIL clock trunk below M5: 1 segments' \
+    '^manufacturability: FAIL padding: 4 of 6 ' \
+    '^manufacturability: FAIL reserved M7 tracks: 1 wires and 1 via landings of 2 nets' -- \
+    env CHECK_DB=$cases/manufacturability_violations.def openroad -exit scripts/manufacturability.tcl
+expect manufacturability_unrouted 1 \
+    '^manufacturability: FAIL clock trunk below M5: not routed' \
+    '^manufacturability: PASS padding' \
+    '^manufacturability: FAIL reserved M7 tracks: not routed' -- \
+    env CHECK_DB=$cases/manufacturability_unrouted.def openroad -exit scripts/manufacturability.tcl
+expect manufacturability_clean 0 \
+    '^manufacturability: PASS clock trunk below M5' \
+    '^manufacturability: PASS padding' \
+    '^manufacturability: PASS reserved M7 tracks' -- \
+    env CHECK_DB=$cases/manufacturability_clean.def openroad -exit scripts/manufacturability.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+expect clock_skew_unbalanced 1 \
+    '^clock_skew: FAIL SS core_clk register skew' \
+    '^clock_skew: FAIL SS core_clk port registers: 2 of 2 ' -- \
+    env CHECK_DB=$cases/clock_skew_unbalanced.def CHECK_SDC=$cases/clock_skew_unbalanced.sdc CHECK_CORNER=SS \
+    openroad -exit scripts/clock_skew.tcl
+expect clock_skew_flop_on_port 1 '^clock_skew: FAIL FF core_clk: no clock tree' -- \
+    env CHECK_DB=$cases/clock_skew_flop_on_port.def CHECK_SDC=$cases/clock_skew_unbalanced.sdc CHECK_CORNER=FF \
+    openroad -exit scripts/clock_skew.tcl
+
+# ------------------------------------------------------------------------------
+# Simulation inputs and logs
+# ------------------------------------------------------------------------------
+
+expect reset_x_ended_early 2 '^reset_x: FAIL cannot run: the run ended early' -- \
+    scripts/reset_x_check judge $cases/reset_x_ended_early.txt
+expect scan_shift_no_chain_list 1 '^scan_shift: FAIL chains not stitched' -- \
+    scripts/scan_shift_sim prepare $cases/scan_shift_two_flop_chains.v $cases/no_such_chains.txt \
+    "$cases_dir/scan_shift_no_chain_list"
+expect scan_shift_wrong_order 1 '^scan_shift: FAIL chain list and netlist disagree: chain 0' -- \
+    scripts/scan_shift_sim prepare $cases/scan_shift_two_flop_chains.v $cases/scan_shift_wrong_order.chains \
+    "$cases_dir/scan_shift_wrong_order"
+
+if [ "$missed" -gt 0 ]; then
+    echo "check_cases: $missed cases missed"
+    exit 1
+fi
+echo "check_cases: every case caught"

@@ -1,0 +1,102 @@
+# ==============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ==============================================================================
+
+FLOW_DIR      ?= build/flow
+CHECKS_DIR    ?= build/checks
+CHECK_STAGE   ?= place
+CHECK_DB      ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).v
+CHECK_CHAINS  ?= $(FLOW_DIR)/$(CHECK_STAGE)/chains.txt
+SKEW_CORNERS  ?= SS TT FF
+
+.PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
+        check-cases check-case-reset-x check-case-scan-shift
+
+# A layout check in its own OpenROAD session: $(1) sets its environment, $(2)
+# is the script, $(3) the log and $(4) the prefix of its result lines. A run
+# that prints no result line has crashed and fails as one that cannot run.
+define run_layout_check
+	mkdir -p $(dir $(3))
+	status=0; $(1) openroad -exit $(2) > $(3) 2>&1 || status=$$?; \
+	    grep '^$(4):' $(3) || { tail -20 $(3); status=2; }; \
+	    exit $$status
+endef
+
+# ------------------------------------------------------------------------------
+# Four-state reset run
+# ------------------------------------------------------------------------------
+
+reset-x-rtl:
+	scripts/reset_x_check files rtl $(CHECKS_DIR)/reset_x_rtl
+	$(call run_reset_x,$(CHECKS_DIR)/reset_x_rtl/files.f,$(CHECKS_DIR)/reset_x_rtl/sim.log,rtl)
+	scripts/reset_x_check judge $(CHECKS_DIR)/reset_x_rtl/sim.log
+
+reset-x-netlist:
+	scripts/reset_x_check files netlist $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x_netlist
+	$(call run_reset_x,$(CHECKS_DIR)/reset_x_netlist/files.f,$(CHECKS_DIR)/reset_x_netlist/sim.log,netlist)
+	scripts/reset_x_check judge $(CHECKS_DIR)/reset_x_netlist/sim.log
+
+# ------------------------------------------------------------------------------
+# Layout counts
+# ------------------------------------------------------------------------------
+
+vt-share:
+	$(call run_layout_check,CHECK_DB=$(CHECK_DB),scripts/vt_share.tcl,$(CHECKS_DIR)/vt_share.log,vt_share)
+
+manufacturability:
+	$(call run_layout_check,CHECK_DB=$(CHECK_DB),scripts/manufacturability.tcl,$(CHECKS_DIR)/manufacturability.log,manufacturability)
+
+# One session for each corner. Every corner runs before the target fails.
+clock-skew:
+	mkdir -p $(CHECKS_DIR)/clock_skew
+	failed=0; for corner in $(SKEW_CORNERS); do \
+	    log=$(CHECKS_DIR)/clock_skew/$$corner.log; status=0; \
+	    CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner openroad -exit scripts/clock_skew.tcl > $$log 2>&1 || status=$$?; \
+	    grep '^clock_skew:' $$log || { tail -20 $$log; status=2; }; \
+	    test $$status -eq 0 || failed=1; \
+	done; exit $$failed
+
+# ------------------------------------------------------------------------------
+# Scan shift run
+# ------------------------------------------------------------------------------
+
+scan-shift:
+	scripts/scan_shift_sim prepare $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift
+	$(call run_scan_shift,$(CHECKS_DIR)/scan_shift/files.f,$(CHECKS_DIR)/scan_shift/sim.log)
+	scripts/scan_shift_sim judge $(CHECKS_DIR)/scan_shift/sim.log
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# Each check must fail on its bad inputs in tests/cases, and with the reason
+# given. The simulations run here, the rest in scripts/check_cases.sh.
+CASES_DIR = $(CHECKS_DIR)/cases
+
+check-cases: check-case-reset-x check-case-scan-shift
+	CHECKS_DIR=$(CHECKS_DIR) bash scripts/check_cases.sh
+
+# A clock gate that latches an unknown enable, so pcie_cpl_valid stays unknown
+check-case-reset-x:
+	scripts/reset_x_check files netlist tests/cases/reset_x_gate_latches_x.v $(CASES_DIR)/reset_x
+	$(call run_reset_x,$(CASES_DIR)/reset_x/files.f,$(CASES_DIR)/reset_x/sim.log,netlist)
+	status=0; scripts/reset_x_check judge $(CASES_DIR)/reset_x/sim.log > $(CASES_DIR)/reset_x/judge.log || status=$$?; \
+	    cat $(CASES_DIR)/reset_x/judge.log; \
+	    test $$status -eq 1 && grep -q '^reset_x: FAIL pcie_cpl_valid ' $(CASES_DIR)/reset_x/judge.log
+
+# Sixteen short chains shift clean, and fail on chain 5 once its second flop
+# is held out of shift mode.
+check-case-scan-shift:
+	scripts/scan_shift_sim prepare tests/cases/scan_shift_two_flop_chains.v \
+	    tests/cases/scan_shift_two_flop_chains.chains $(CASES_DIR)/scan_shift_good
+	$(call run_scan_shift,$(CASES_DIR)/scan_shift_good/files.f,$(CASES_DIR)/scan_shift_good/sim.log)
+	scripts/scan_shift_sim judge $(CASES_DIR)/scan_shift_good/sim.log
+	scripts/scan_shift_sim prepare tests/cases/scan_shift_broken_chain.v \
+	    tests/cases/scan_shift_two_flop_chains.chains $(CASES_DIR)/scan_shift_broken
+	$(call run_scan_shift,$(CASES_DIR)/scan_shift_broken/files.f,$(CASES_DIR)/scan_shift_broken/sim.log)
+	status=0; scripts/scan_shift_sim judge $(CASES_DIR)/scan_shift_broken/sim.log > $(CASES_DIR)/scan_shift_broken/judge.log \
+	    || status=$$?; \
+	    grep -v ' PASS ' $(CASES_DIR)/scan_shift_broken/judge.log; \
+	    test $$status -eq 1 && grep -q '^scan_shift: FAIL chain  5 ' $(CASES_DIR)/scan_shift_broken/judge.log \
+	    && test $$(grep -c ' FAIL ' $(CASES_DIR)/scan_shift_broken/judge.log) -eq 1
