@@ -1,0 +1,309 @@
+==========================
+Breccia-IBR Verification
+==========================
+
+1. Testbench
+============
+
+The testbench breccia_ibr_tb checks the block at its ports against the
+Breccia-IBR Interface Specification. It instantiates breccia_ibr once, with no
+parameter override, and drives it from three agents that play the PCIe
+controller, the coherent fabric and the IOMMU. A scoreboard holds a reference
+model of the block and checks every transfer that the agents see. The bench
+reaches nothing inside the block, writes no file and uses no DPI.
+
+The bench is made of the files in the following table.
+
+=========================  =====================================================
+File                       Contents
+=========================  =====================================================
+tb/ibr_model_pkg.sv        reference model: header decode, fragments, cutting,
+                           completion headers and data, translation table
+tb/ibr_scoreboard_pkg.sv   scoreboard: requests, slot ownership, line reads,
+                           invalidation and fault record checks
+tb/ibr_pcie_agent.sv       request headers in, completion sink
+tb/ibr_fabric_agent.sv     line reads, credited returns, poisoned lines
+tb/ibr_iommu_agent.sv      walker link: flits, walks, fills, invalidations,
+                           link reset handshake
+tb/ibr_tb.sv               clocks, resets, the block, the runs
+=========================  =====================================================
+
+core_clk runs at the period given by the plusarg period_ns (1.1111 ns) and
+walker_clk at 1.6667 ns. Both are rounded to the 1 ps time precision, and the
+walker clock starts at a phase drawn from the seed. Both resets fall just
+after time zero in every run and are held low for more than ten cycles of each
+clock.
+
+All random choices come from the bench's own generator, one draw at a time, so
+that a seed gives the same run in every simulator.
+
+2. Agents
+=========
+
+2.1 PCIe controller
+-------------------
+
+The agent offers headers from a queue, with random idle cycles between them
+when asked, and holds valid and the header until the block takes it. Unused
+header fields and DW3 of a 3DW header carry random bits in some runs, and the
+header bus carries random bits in idle cycles. The completion sink drives pcie_cpl_ready at random
+or holds it low for a stall. It takes every beat that the block shows, and
+flags a beat shown in a cycle n when ready was low in cycle n-2. The agent is
+reset with the core domain. A header queued during a core reset is offered
+from the first cycle after the reset ends.
+
+2.2 Fabric
+----------
+
+The fabric agent drives fab_req_ready at random or holds it low for a stall,
+and flags a read shown without ready two cycles before. Each read returns after
+a fixed latency or after a random one in a range, which returns lines in any
+order. The latency runs from the cycle in which the read is shown on fab_req\_
+to the cycle in which its return is shown on fab_rsp\_. A return is sent only
+with a credit in hand, and the agent flags a block that grants more than
+RET_CREDITS credits ahead of the returns. Line data is a fixed function of the
+physical line address and the DW lane. A line can be held back for a given
+number of cycles, returned poisoned (fab_rsp_err), or poisoned at random. The
+agent is reset with the core domain and then holds no credits.
+
+2.3 IOMMU
+---------
+
+The IOMMU agent keeps the page table, keyed by requester ID and page. Every
+change of an entry makes a new version with a physical page of its own, so
+that each line address on fab_req\_ names the version that produced it. A
+change of an entry that was mapped before is followed by an INV of the page.
+
+The agent answers each WALK with one FILL after a latency in walker_clk
+cycles, with the entry as it stood when the WALK arrived. Walks of a page can
+be held back. It accepts flits from the block at random or at full rate,
+independently of its own responses, and can leave gaps between the flits that
+it sends or pause a FILL after its first flit.
+
+The agent learns of a reset only from LINK_RESET. It then drops every walk
+received before it, finishes or cuts the message in progress, queues a
+LINK_RESET_ACK with the token of that LINK_RESET and queues again every INV
+not yet acknowledged, with its tag. Acknowledgements still owed for earlier
+LINK_RESETs keep their place ahead of it, together with the INVs queued
+after them, so that every LINK_RESET is answered once and in order. The
+agent keeps sending while the block is in reset, so that a FILL can lose its
+head and a flit can be offered in the first cycle after the reset ends.
+
+The agent can hold its acknowledgements back. A run then resets the block
+again after the first LINK_RESET, and releases them once the second has
+arrived, so that the block receives the older acknowledgement and the INVs
+behind it before the current one. After an acknowledgement that the block
+must discard, the agent sends nothing for 40 walker_clk cycles, which leaves
+a block that wrongly took it time to send a message that gives it away. The
+agent can also send an acknowledgement with another token while the link is
+up. When both resets are low together the IOMMU counts as reset too, and the
+agent drops the acknowledgements it still owes.
+
+3. Reference Model
+==================
+
+The model decodes each header that the block takes and predicts, in
+acceptance order, the exact completion stream of each memory read: headers,
+data packed from lane 0, dw_en, sop and eop, Byte Count, Lower Address, EP and
+the Completer Abort. Configuration packets set the registers that the
+following reads capture, and headers that the block must drop get no
+completion.
+
+Where the specification allows more than one outcome, the model accepts each
+allowed outcome and nothing else. The outcomes are told apart as follows:
+
+- The physical page of a line read names the translation version used. The
+  version must belong to the fragment's requester ID and page, must allow
+  reads, and must not have been withdrawn by an INV_ACK before the read.
+- A fragment may fault only through a version without read permission that
+  was live after the request was taken, or through a fault FILL sent after
+  the request was taken. The completions of a request must match the cutting
+  with no fault, or the cutting with one of the fault points that these
+  fragments allow.
+- The data of each completion is checked against the versions seen on
+  fab_req\_, and every line that a completion carries must have returned
+  before its first beat. EP must equal the OR of the error bits of the lines
+  that the completion carries.
+
+The slot ring starts at slot 0 after every core reset, and each accepted read
+takes the next slots in order, so the model knows the slot of every fragment.
+
+4. Checks
+=========
+
+The following table lists the checks that hold in every run. A check that
+fails prints a line starting with BENCH ERROR, and the run then ends with
+BENCH FAIL.
+
+=====================================================  ===================
+Check                                                  Specification
+=====================================================  ===================
+completion stream equals an allowed outcome            sections 6, 7
+pcie_cpl\_, fab_req\_, wlk_req\_ valid only with         section 3.2
+ready two cycles before
+no more credits than RET_CREDITS ahead of the          section 3.3
+returns, and all credits back when idle
+every read is an unread fragment of an active          sections 4.3, 6.1
+request, and no slot is read while a read on it is
+outstanding
+no read through a translation that faults, lacks       sections 6.2, 8.4
+read permission or was withdrawn at an INV_ACK
+INV_ACK in INV order, only after every read of the     section 8.4
+page shown before the INV has returned, and with no
+read through the withdrawn version outstanding
+at most one walk outstanding per page; a walk ID is    section 8.2
+reused only after its FILL
+a stale walk is sent again with its ID and page        section 8.4
+one FAULT record per faulted request with              section 8.3
+fault_report set, none for others, except where a
+reset may have lost it
+flit framing, message lengths, unlisted bits 0,        section 8.1
+a message cut only by a reset
+LINK_RESET first after a reset, nothing else before    section 8.5
+LINK_RESET_ACK with its token, no acknowledgement of
+an INV from before the reset
+LINK_RESET only after a reset, its token one more      section 8.5
+(mod 256) than the last for each link reset since,
+or 0 after both resets together
+every walk outstanding at a walker reset sent again    section 8.5
+with its walk ID and page
+first read after core reset on the slot of a ring      section 4.3
+that starts at slot 0
+pcie_hdr_ready, pcie_cpl_valid, fab_req_valid,         section 9
+fab_rsp_credit low in core reset; wlk_req_valid,
+wlk_rsp_ready low in either reset
+no unknown value on valid, ready, sop, eop, credit     sections 7.4, 9
+and last once the first reset has acted, nor on
+pcie_cpl_hdr, pcie_cpl_dw_en and pcie_cpl_data
+=====================================================  ===================
+
+The reset checks begin at the third rising edge of each domain's clock after
+the pin falls, and the value that the agent samples at that edge must already
+be low. Transfers at the first two edges are treated as traffic cut by the
+reset. The walker link outputs are counted on walker_clk edges from the fall
+of either pin, so a core reset alone is checked from the third walker_clk
+edge after core_rst_n falls. A walk counts as outstanding at a walker reset
+when its FILL had not been completely sent by that third edge. A walk whose
+FILL left just before may be sent again or not.
+
+5. Runs
+=======
+
+The sign-off command runs the bench once for each entry of the following
+table, with +period_ns=1.1111 added. Each run starts with both resets, ends
+when all its traffic has finished and the agents are idle, and prints BENCH
+PASS as its last line only when every check held. A watchdog ends a run that
+stops making progress with BENCH FAIL.
+
+=======================  ======================================================
+Plusargs                 Content
+=======================  ======================================================
++test=workload           512-byte reads that hit, MPS 512, fabric latency
+                         8 x NUM_REQ - 16 = 496 cycles, ready held high;
+                         throughput over 3,000 cycles of steady state
++test=latency            hit latency of fragment 0 for 16 isolated reads of
+                         several shapes; single-line read rate
++test=sizes              22 shapes, from one DW to 4 KB, aligned and not,
+                         crossing pages, 65-line and unknown headers, at every
+                         MPS and RCB, with random byte enables and unused bits
++test=config             configuration packets between reads in flight
++test=misses             one set filled by 24 pages, misses around a fill,
+                         full walk table and replay queue, faults of every
+                         kind, the read at 0x3F00 with a faulting first page
+                         and a held second page while 16-line reads wrap the
+                         slot ring
++test=invalidate         INV in mid-request at RCB 128 and 64, INV while hits
+                         wait on fab_req_ready, INV against a held read, stale
+                         walks, several INVs in flight, random remapping
++test=poison             poisoned last line of a multi-line completion,
+                         poisoned lines at each MPS, poisoned lines next to a
+                         fault point, random errors
++test=backpressure       random ready on all three output links, stalls,
+                         random fabric and walker latency, header gaps
++test=core_reset         three core resets in mid-traffic, a header in the
+                         first cycle after each, a second core reset during
+                         the link handshake with the first LINK_RESET
+                         answered late, both resets together
++test=walker_reset       walker resets with INVs and acknowledgements queued,
+                         fills in flight, messages cut both ways, a flit
+                         offered in the first cycle after the reset, three
+                         back-to-back resets with six walks outstanding and a
+                         stale acknowledgement, a stale acknowledgement while
+                         the link is up, 260 link resets in all
++test=random +seed=1     random mix of shapes, configuration, remapping,
+                         errors and back-pressure in four phases
++test=random +seed=2     as seed 1, with one walker reset and one core reset
+=======================  ======================================================
+
+The runs print the figures in the following table.
+
+================================  ===========  =================================
+Figure                            Run          Meaning
+================================  ===========  =================================
+throughput_gbytes_per_s           workload     completion data bytes over the
+                                               window's simulated time, 57.6 at
+                                               one beat per cycle
+hit_latency_cycles                latency      worst cycles from the header's
+                                               transfer to fab_req_valid of
+                                               fragment 0, at most 6
+single_line_gbytes_per_s          latency      single-line completions over
+                                               800 cycles, 28.8 at one request
+                                               every two cycles
+================================  ===========  =================================
+
+6. Coverage of the Design Reviews
+=================================
+
+The findings of the Breccia-IBR design review (R1 to R15) and the cases of its
+second review (S1 to S5) are covered by the runs in the following table.
+Findings about the layout and the budgets are covered outside the bench.
+
+=====  ======================================================  ==========================
+Case   Situation                                               Covered by
+=====  ======================================================  ==========================
+R1     fill of one way of a tag row next to a valid way        misses, random
+R2     core reset alone with fills queued, walks and returns   core_reset, random seed 2
+       outstanding, access in the first cycle after
+R3     walker reset alone with an INV and an acknowledgement   walker_reset, random seed 2
+       queued
+R4     INV while a hit waits on fab_req_ready                  invalidate
+R5     INV in mid-request at RCB 64 and 128, fault on the      invalidate
+       second line of a boundary block
+R6     misses to one page around its fill                      misses
+R7     read at 0x3F00, first page faults, second held in the   misses
+       fabric while newer reads fill the ring
+R8     poisoned last line of a multi-line completion           poison
+R9     full rate at 496 cycles of fabric latency               workload
+R10    unknown control output after reset                      every run in the four-state
+                                                               simulator
+R11    port register skew                                      not a bench matter
+R12    SRAM hold buffers                                       not a bench matter
+R13    cell count                                              not a bench matter
+R14    gather path wire                                        not a bench matter
+R15    single-line read rate                                   latency
+S1     walker_rst_n falls just before a core_clk edge with     walker_reset
+       fills in the core half of the link
+S2     the entry changes and its INV arrives while the walk    invalidate, random
+       is outstanding; the FILL is discarded and sent again
+S3     INV of a page whose read the fabric holds               invalidate, walker_reset
+S4     reset in the middle of a 3-flit message in both         walker_reset
+       directions, a FILL tail arriving after the reset
+S5     INV lost in a link reset, sent again and acknowledged   walker_reset
+=====  ======================================================  ==========================
+
+7. Limits
+=========
+
+The bench does not check which lookups hit, since replacement depends on the
+history of a set. It does check that a page alone in its set is walked once
+for all the misses around its fill, that a page is walked again after a
+walker reset, and that the walk table fills to NUM_WALKS. pcie_cpl_hdr is
+compared on the beat with sop only, where the specification makes it valid.
+The values of the data lanes of a Completer Abort and of the data buses in
+idle cycles are not checked, only that they are known.
+
+A second reset is applied only after the LINK_RESET of the first has reached
+the agent. A reset that comes before that LINK_RESET leaves, and so advances
+the token past a LINK_RESET never sent, is not run. Both resets together are
+lowered at the same instant and released together, so partly overlapping
+resets are not run either.

@@ -1,0 +1,46 @@
+// ==========================================================================
+// fakeram7_64x28.sv
+// Behavioural model of the 64x28 SRAM macro
+// ==========================================================================
+
+module fakeram7_64x28 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [5:0]     addr_in,
+  input  logic [27:0]    wd_in,
+  output logic [27:0]    rd_out
+);
+
+  logic [27:0] memory [0:63];
+
+  // Read returns the old word, also on a write. Any unknown control
+  // corrupts the whole array, and a cycle without ce_in leaves rd_out
+  // unknown so that a stale read shows up in simulation.
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (int index = 0; index < 64; index++) begin
+          memory[index] <= 'x;
+        end
+        rd_out <= 'x;
+      end
+      else begin
+        rd_out <= memory[addr_in];
+        if (we_in) begin
+          memory[addr_in] <= wd_in;
+        end
+      end
+    end
+    else if (ce_in === 1'b0) begin
+      rd_out <= 'x;
+    end
+    else begin
+      for (int index = 0; index < 64; index++) begin
+        memory[index] <= 'x;
+      end
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
