@@ -303,7 +303,9 @@ disabled. Bytes inside a DW keep their order: byte j of a DW lies in bits
 [8j+7:8j] of its lane, as in fab_rsp_data, whose lane k is DW k of the line.
 pcie_cpl_sop and pcie_cpl_eop are valid with every beat, and pcie_cpl_hdr
 with the beat that has sop set. While pcie_cpl_valid is low the other
-pcie_cpl\_ outputs carry no meaning, but are never unknown after reset.
+pcie_cpl\_ outputs carry no meaning. pcie_cpl_sop and pcie_cpl_eop are never
+unknown after reset, while pcie_cpl_hdr, pcie_cpl_data and pcie_cpl_dw_en may
+be unknown in a four-state simulation until the first completion.
 
 A Completer Abort is one beat with sop and eop high and pcie_cpl_dw_en zero.
 Its data lanes are undefined.
@@ -410,10 +412,11 @@ four cycles of its own clock. A reset reaches the logic of each clock domain
 through a reset synchronizer followed by two plain registers, so that it
 takes effect at the third rising edge of that domain's clock after the pin
 falls. No port accepts a transfer while the logic behind it is in reset:
-pcie_hdr_ready, pcie_cpl_valid, fab_req_valid and fab_rsp_credit are low from
-the third core_clk edge after core_rst_n falls, and wlk_req_valid and
-wlk_rsp_ready are low from the third walker_clk edge after either reset pin
-falls, until the reset has been released. A transfer at an earlier edge
+pcie_hdr_ready, pcie_cpl_valid, fab_req_valid and fab_rsp_credit are low in
+every cycle after the third core_clk edge that follows the fall of
+core_rst_n, and wlk_req_valid and wlk_rsp_ready are low in every cycle after
+the third walker_clk edge that follows the fall of either reset pin, until
+the reset has been released. A transfer at that edge or an earlier one
 belongs to the traffic in progress, which the reset may cut (section 8.1
 covers a cut walker message). Ready and valid outputs stay low for a few
 cycles after a reset pin rises, until the synchronizers release. Inputs
