@@ -39,26 +39,27 @@ Module           Storage                     Job
 ibr_intake       flops                       pcie_hdr\_ input register and skid buffer, decode,
                                              configuration registers, acceptance, fragment
                                              generator (one fragment per cycle)
-ibr_tracker      NUM_REQ entries of flops    request ID allocation, slot ring tail and free
-                                             count, per-request active flag, captured
-                                             fault_report and line count
+ibr_tracker      flops                       request ID allocation, slot ring tail and free
+                                             slot count
 ibr_xlate        4 macros, flops             lookup pipeline, 8-way tag compare, permission
                                              check, fill and invalidation writes, pseudo-LRU,
-                                             valid bits, invalidation epochs, fault records
-ibr_replay       2 macros, flops             parks missed fragments, walk table of NUM_WALKS
-                                             walks, merges misses to one page, stale walk
-                                             marks, release after the fill
+                                             valid bits, hit queue, invalidation epochs
+ibr_replay       2 macros, flops             parks missed and faulted fragments, walk table of
+                                             NUM_WALKS walks, merges misses to one page, stale
+                                             walk marks, release after the fill, fault events
+                                             and fault records
 ibr_walker_link  flops                       asynchronous FIFOs in both directions, flit
-                                             packing with start bits, link reset handshake,
-                                             wlk\_ ports
+                                             packing with start bits, link reset handshake and
+                                             token, wlk\_ ports
 ibr_issue        flops                       arbitration of replays over hits, fab_req\_ output
                                              register
 ibr_reasm        16 macros, flops            fab_rsp\_ input register, return buffer, bank write
-                                             arbitration, per-slot filled, error and faulted
-                                             bits, return credits, bank read port
+                                             arbitration, slot state, return credits, bank
+                                             read port
 ibr_cpl          2 macros, flops             acceptance-order queue, header store, slot scan,
-                                             completion cutting, bank mux, byte aligner,
-                                             completion header, pcie_cpl\_ output register
+                                             completion cutting, descriptor queue, bank mux,
+                                             byte aligner, completion header, pcie_cpl\_ output
+                                             register
 breccia_ibr      none                        instances, the four reset synchronizers and the
                                              scan_out tie-off
 ===============  ==========================  ===================================================
@@ -103,26 +104,31 @@ fragments, intake to xlate          valid/ready  frag_valid, frag_ready, frag_sl
                                                  (requester ID), frag_iova[63:6], frag_report
 allocation, intake and tracker      request      alloc_req, alloc_lines[6:0], alloc_ok,
                                                  alloc_id[5:0], alloc_base[8:0], alloc_take
-acceptance, intake to cpl, xlate    event        acc_valid, acc_id[5:0], acc_hdr[55:0]
+fragment slots, intake and tracker  request      slot_room, slot_take
+acceptance, intake to cpl, replay   event        acc_valid, acc_id[5:0], acc_hdr[55:0]
 hits, xlate to issue                valid/ready  hit_valid, hit_ready, hit_slot[8:0],
                                                  hit_addr[51:6]
 replays, replay to issue            valid/ready  rpl_valid, rpl_ready, rpl_slot[8:0],
                                                  rpl_addr[51:6]
-faults, xlate and replay to reasm   event        flt_valid, flt_slot[8:0], at most one per cycle,
-                                                 merged inside the translation units
+faults, replay to reasm             event        flt_valid, flt_slot[8:0], at most one per cycle
 returns, reasm to xlate             event        ret_valid, ret_slot[8:0], one for each return
                                                  taken from fab_rsp\_
 slot release, cpl to tracker        event        slot_free (one slot, in ring order, at most one
-                                                 per cycle), id_free_valid, id_free_id[5:0]
+                                                 per cycle, combinational with the gather read),
+                                                 id_free_valid, id_free_id[5:0]
 ==================================  ===========  ===================================================
 
-The tracker drives alloc_ok from flops, high when a request ID is free and the
-ring has room for alloc_lines slots. The intake accepts a read in a cycle with
-alloc_ok high and commits it with alloc_take. The acceptance event carries the
-header-store word, which ibr_cpl writes into the header store in that cycle
-while it pushes acc_id into its acceptance-order queue. ibr_xlate uses the
-same event to clear the request's fault-reported flag. The header-store word
-is laid out as the following table gives.
+The tracker raises alloc_ok from flops when a request ID is free. It never
+raises it in the cycle after an acceptance, because the ID search is
+registered, so reads are accepted at most every other cycle. The intake
+accepts a read in a cycle with alloc_ok high and commits it with alloc_take.
+The slot ring plays no part in acceptance. Each fragment is handed to ibr_xlate
+only while slot_room is high, and slot_take tells the tracker that it has
+taken its slot. The acceptance event carries the header-store word, which
+ibr_cpl writes into the header store in that cycle while it pushes acc_id into
+its acceptance-order queue. ibr_replay uses the same event to clear the
+request's fault-reported flag. The header-store word is laid out as the
+following table gives.
 
 =======  ======================  ===========================================
 Bits     Field                   Note
@@ -144,11 +150,24 @@ acceptance order, so ibr_cpl follows the ring itself, starting at slot 0
 after reset, and derives each request's line count from addr[5:2] and the
 length.
 
-ibr_reasm owns the per-slot filled, error and faulted bits (512 of each) and
-the 16 bank macros. ibr_cpl reads the bits by slot, reads the banks through a
-read port of ibr_reasm, and clears a slot's bits when it releases the slot.
-The signals between these two units, and those between the translation cache,
-the replay queue and the walker link, are internal to each pair.
+ibr_reasm owns the 16 bank macros and the state of the 512 slots. Each slot
+has two state bits rather than separate filled, error and faulted bits,
+encoded as the following table gives.
+
+========  ======  ===============================================
+resolved  marked  Slot state
+========  ======  ===============================================
+0         0       unresolved
+1         0       filled
+1         1       filled with error (fab_rsp_err)
+0         1       faulted
+========  ======  ===============================================
+
+A return and a fault never name the same slot. ibr_cpl reads the state by
+slot, reads the banks through a read port of ibr_reasm, and clears a slot's
+state when it releases the slot. The signals between these two units, and
+those between the translation cache, the replay queue and the walker link,
+are internal to each pair.
 
 3. Pipeline
 ===========
@@ -156,12 +175,24 @@ the replay queue and the walker link, are internal to each pair.
 3.1 Requests and Slots
 ----------------------
 
-A read is accepted only when a request ID is free and the slot ring has room
-for all of its lines. The ring holds NUM_SLOTS (512) line slots, and each
-request takes consecutive slots, one for each line that it touches (1 to 64).
+A read is accepted on a free request ID alone. The ring holds NUM_SLOTS (512)
+line slots, and each request is given consecutive slots, one for each line
+that it touches (1 to 64). Its fragments take these slots one at a time. A
+fragment whose slot is still in use waits until the gather of an earlier
+request frees it (Breccia-IBR Interface Specification, section 4.3). The
+fragment generator starts on the next read only after the last fragment of
+the current one has been handed on.
+
 Slot s lies in bank s mod 8 at row s / 8, so consecutive lines of a request
 fall in consecutive banks. A slot is released when the gather reads it, which
 is ring order.
+
+The tracker keeps the ring's tail and a count of free slots. The tail moves
+past all of a request's lines when it is accepted. The count drops by one for
+each fragment handed to translation and rises by one for each slot_free.
+slot_room is a zero detect on the count register, so a released slot can be
+taken from the cycle after its slot_free. A count of one also reads as no room
+while a fragment taken in the previous cycle is still being counted.
 
 3.2 Hit Pipeline
 ----------------
@@ -175,15 +206,17 @@ its header, as the following table gives.
 Edge  Stage
 ====  ==========================================================================
 0     header captured in the pcie_hdr\_ input register
-1     header decoded, read accepted, request ID and slots allocated, fragment
-      0 set index taken by the tag macros
+1     header decoded, read accepted, request ID allocated, fragment 0 takes its
+      slot and its set index is taken by the tag macros
 2     tags read, 8-way compare and permission check, hit and physical page
-      registered
+      written into the hit queue
 3     fab_req\_ output register loaded, fab_req_valid high
 ====  ==========================================================================
 
-The Breccia-IBR Interface Specification (section 11) allows six cycles
-without contention, so three registers are left for skid buffers or retiming.
+The latency run of the testbench measures 4 cycles from the header's transfer
+to fab_req_valid. The Breccia-IBR Interface Specification (section 11) allows
+six cycles without contention, so two registers are left for skid buffers or
+retiming.
 
 The output links use a ready latency of 2. fab_req_ready, pcie_cpl_ready and
 wlk_req_ready are each captured in a register, and the output register takes
@@ -193,12 +226,14 @@ a valid beat only at an edge at which the captured ready is high.
 ----------------------
 
 A return is captured in the fab_rsp\_ input register and written into its
-bank in the next cycle. The filled bit of its slot is set with the write, and
-the error bit with it when fab_rsp_err is high. A return whose bank is being
-read by the gather in that cycle waits in the return buffer until its bank is
-free. The return buffer has RET_CREDITS (6) entries, so it never overflows.
-The credit of a return is sent when its line is written. A return takes its
-bank ahead of the gather only when the return buffer is full.
+bank in the next cycle. Its slot becomes filled with the write, or filled
+with error when fab_rsp_err is high. A return whose bank is being read by the
+gather in that cycle waits in the return buffer until its bank is free. The
+return buffer has two entries beside the input register. When both entries
+are full and the return in the input register cannot write either, the
+oldest entry takes its bank ahead of the gather, which waits a cycle, so the
+buffer never overflows. The credit of a return is sent when its line is
+written.
 
 The gather reads one line slot per cycle in the stages given in the following
 table.
@@ -212,14 +247,20 @@ g+2   byte aligner, beat loaded into the pcie_cpl\_ output register
 ====  ==========================================================================
 
 The builder reads a slot only when the stages behind it can hold every beat in
-flight, so pcie_cpl_ready low stops the reads and never drops a beat.
+flight, so pcie_cpl_ready low stops the reads and never drops a beat. The
+slot is released to the tracker with slot_free in the cycle of its read,
+combinationally.
 
 3.4 Completions
 ---------------
 
 The builder walks the requests in acceptance order and each request's slots
-in address order. It reads the header-store word once for each request. The
-first completion ends at the first RCB boundary after the start address,
+in address order. It reads the header-store word once for each request into
+a staging buffer of two entries. A scanner then checks the slot state line by
+line and writes one descriptor for each completion into a descriptor queue of
+two entries, from which the gather reads the lines.
+
+The first completion ends at the first RCB boundary after the start address,
 unless the start lies on one, and every later completion carries MPS bytes or
 the rest. Every completion after the first therefore starts line-aligned, and
 only the first one is shifted by the byte aligner. A completion starts only
@@ -233,31 +274,41 @@ With every lookup hitting and both ready inputs high, one fragment is issued
 and one beat sent per cycle. A 512-byte read at MPS 512 is one completion of
 eight beats.
 
-Full rate needs a free request ID for every eight cycles. An ID is held for
-the fabric latency L plus the cycles that the request spends in intake, issue
-and the builder, which are budgeted as the following table gives.
+Full rate needs a free request ID for every eight cycles. An ID is held from
+acceptance for the fabric latency L plus the cycles that the request spends in
+intake, issue and the builder, and the tracker needs two more cycles before it
+can give the ID out again. The intervals are given in the following table.
 
 =============================================================  ==========
 Interval                                                       Cycles
 =============================================================  ==========
-allocation to fragment 0 on fab_req\_                          2
+acceptance to fragment 0 on fab_req\_                          2
 fragments 1 to 7 on fab_req\_                                  7
 fabric latency of fragment 7                                   L
-input register and bank write, filled bit set                  2
-builder finds the last line filled and loads the completion    2
-ID release to the tracker                                      1
-margin                                                         2
-total                                                          L + 16
+return of fragment 7 to the ID release                         4
+acceptance to ID release                                       L + 13
+ID release to reuse in the tracker                             2
+ID turnover                                                    L + 15
 =============================================================  ==========
 
-NUM_REQ IDs therefore sustain full rate up to 8 x NUM_REQ - 16 cycles of
-fabric latency, 496 cycles at NUM_REQ 64. A slot is held for about as long as
-its request's ID, so the ring of 512 slots gives the same bound.
+NUM_REQ IDs therefore sustain full rate while L + 15 is at most 8 x NUM_REQ,
+which is up to 497 cycles of fabric latency at NUM_REQ 64. The Breccia-IBR
+Interface Specification (section 11) holds an ID to L + 16 cycles and asks for
+full rate up to 496 cycles.
+
+A slot is held from its fragment's hand-off to its gather. In the first RTL a
+read took all of its slots at acceptance, so its later slots were held up to
+seven cycles longer. The ring then bound full rate at about 488 to 492 cycles
+of fabric latency, and the workload run gave 57.03 GB/s at 496 cycles. With
+slots taken one fragment at a time, the workload run gives 57.61 GB/s at 496
+cycles. A sweep of its fabric latency holds full rate up to 497 cycles, which
+is the request ID bound.
 
 The header store is single-ported and takes one write and one read for each
 request. The write goes first. Reads of a single line are therefore limited
-to one request every two cycles (28.8 GB/s), and full rate holds for reads of
-two lines and more.
+to one request every two cycles (28.8 GB/s), which is also the acceptance
+limit of the tracker. The latency run measures 28.80 GB/s for them. Full rate
+holds for reads of two lines and more.
 
 3.6 Misses and Walks
 --------------------
@@ -274,23 +325,26 @@ held stream never blocks the fill that frees an entry.
 A fill releases the fragments parked on its walk to the fabric issue with the
 fill's physical page, without a second lookup. Replays have priority over hits
 at the issue. A fill without the fault bit is also written into the cache.
-The tag macros have no write mask, so a fill reads its set's row and writes it
-back with the new way, taking two tag cycles ahead of lookups. A lookup of the
-same set in flight is compared with the filled way as well.
+The tag macros have no write mask, so a fill holds lookups off for three
+cycles. In these it chooses its way from the set's valid and LRU flops, reads
+the set's row, and writes the row back with the new way. The way is the
+lowest invalid way of the set, or else the victim of the tree pseudo-LRU. A
+lookup of the same set in flight is compared with the filled way as well.
 
 3.7 Invalidations
 -----------------
 
 An invalidation clears every way that matches, by hit vector, and an assertion
-checks that at most one way ever hits. It also marks every outstanding walk
-for its page as stale. The first fill of a stale walk is discarded, neither
-cached nor releasing fragments, and the walk is sent again with the same walk
-ID.
+checks that at most one way ever hits. It also marks every walk for its page
+that has already been sent as stale. A walk not yet sent reads the page table
+after the invalidation anyway. The first fill of a stale walk is discarded,
+neither cached nor releasing fragments, and the walk is sent again with the
+same walk ID.
 
 The acknowledgement waits until every fragment translated before the
 invalidation has returned on fab_rsp\_. ibr_xlate keeps two epoch counters and
 an epoch bit for each slot. A fragment is counted when it is translated for
-issue, in the compare stage for a hit and as it leaves the replay queue for a
+issue, in the compare stage for a hit and as the issue unit takes it for a
 released replay. Its slot's epoch bit takes the current epoch, and that
 epoch's counter is incremented. A faulted fragment is never issued and never
 counted. Each return event decrements the counter named by its slot's
@@ -298,31 +352,45 @@ epoch bit. An invalidation is applied in the compare stage, in order with the
 lookups, and switches the current epoch. Its INV_ACK is sent once the other
 epoch's counter reads zero.
 
-An invalidation is applied only when the older epoch's counter is zero, so at
-most two epochs are ever open. This also covers an invalidation that the
-IOMMU sends again after a link reset, while the older epoch may still hold
-reads. An invalidation is also applied only after every fragment released by
-an earlier fill has left the replay queue, so that released replays are
-counted in the epoch of their fill.
+An invalidation starts only when three conditions hold. The idle epoch's
+counter must be zero, so at most two epochs are ever open. No earlier
+invalidation may still be draining. No filled walk may have fragments still
+waiting to be issued, so that released replays are counted in the epoch of
+their fill. The first condition also covers an invalidation that the IOMMU
+sends again after a link reset, while the older epoch may still hold reads.
 
 3.8 Faults and Poisoned Returns
 -------------------------------
 
-A fault fill, or a cached page without read permission, marks the fragment
-faulted, and a flt event sets the faulted bit of its slot. Every fragment ends
-either issued, when its return resolves it, or faulted. None is dropped.
+A fragment is faulted by a fault fill or by a hit on a page whose read
+permission is clear. Such a hit is parked in the replay queue as a fault, so
+ibr_replay is the only source of flt events, and each flt event marks its slot
+faulted. Every fragment ends either issued, when its return resolves it, or
+faulted. None is dropped, including those after the fault point.
 
 The fault point is the first faulted line rounded down to an RCB boundary, and
 no earlier than the request's start. The builder sends the data before it as
-completions cut at the usual boundaries, then one Completer Abort with the
-remaining byte count. The slots after the fault point are released in ring
-order as each one is resolved, so a late return always lands in its own
-slot. The request ID is released when the last slot is. With fault_report set,
-ibr_xlate sends one FAULT for the first of the request's fragments to be
-marked faulted.
+completions cut at the usual boundaries. It then waits until every line past
+the fault point is resolved before it sends one Completer Abort with the
+remaining byte count, and releases those slots one per cycle in ring order
+after it. A late return therefore always lands in its own slot. The request
+ID is released when the Completer Abort is queued.
 
-A return with fab_rsp_err sets the error bit of its slot, and the completion
-that carries the line is sent with EP set.
+With fault_report set, ibr_replay sends one FAULT for the first of the
+request's fragments to be marked faulted. Its record queue holds one record,
+and a record not yet sent at either reset is lost.
+
+A return with fab_rsp_err marks its slot filled with error, and the
+completion that carries the line is sent with EP set.
+
+3.9 Walker Link
+---------------
+
+ibr_walker_link takes the outgoing messages in the core domain with INV_ACK
+first, then WALK, then FAULT. Each message crosses to walker_clk whole, through
+an asynchronous FIFO of two messages, and is cut into flits there. Incoming
+flits are assembled into messages in the walker domain and cross back through
+an asynchronous FIFO of four messages.
 
 4. Memories
 ===========
@@ -391,8 +459,11 @@ release. They are the only flops in the design with an asynchronous reset,
 because the kit's scan flops have none. Two ordinary flops follow them, so that
 the assertion too reaches the logic on a clock edge and every reset path is
 timed as a synchronous path. The reset output therefore asserts at the second
-clock edge after the pin falls and releases at the fourth edge after the pin
-rises. In scan mode the pin bypasses the two clearing flops.
+clock edge after the pin falls, and the reset takes effect at the third rising
+edge (Breccia-IBR Interface Specification, section 9). The port outputs of
+that domain are low in every cycle after that edge. The reset output releases
+at the fourth edge after the pin rises. In scan mode the pin bypasses the two
+clearing flops.
 
 5.3 Each Reset Alone
 --------------------
@@ -414,9 +485,18 @@ walker_rst_n   The walker link is reset and performs its link reset, and every c
 =============  ===================================================================================
 
 While either half of the link is in reset, wlk_req_valid and wlk_rsp_ready
-are low. The link then sends LINK_RESET and sends nothing else until
-LINK_RESET_ACK arrives. Every flit carries a start bit, so a reset in the
-middle of a message cannot leave the IOMMU waiting for the rest of it.
+are low. The link then sends LINK_RESET and sends nothing else until the
+LINK_RESET_ACK that carries the same token arrives. Every flit carries a start
+bit, so a reset in the middle of a message cannot leave the IOMMU waiting for
+the rest of it.
+
+The link reset token (Breccia-IBR Interface Specification, sections 8.1 and
+8.5) is an 8-bit register in the core half of ibr_walker_link. It advances by
+one at every link reset and is cleared only when both resets are asserted
+together. Every LINK_RESET_ACK with another token is discarded, whether the
+link is up or not. The token was added after the message model found a stale
+LINK_RESET_ACK taken for the current one after walker resets in quick
+succession (Breccia-IBR Protocol Models, section 5).
 
 5.4 Clock Gating
 ----------------
@@ -442,8 +522,9 @@ shift  1        1          10 ns       10 ns
 In shift mode both clocks are driven by the tester. The scan flops are
 inserted in the layout, after synthesis, and scan_out is tied low until then.
 Sixteen chains are balanced to within one flop and ordered by placement, about
-800 flops each at the planned flop count (estimate). A chain that passes from
-one clock domain to the other does so through a lockup latch. No chain ends on
+640 flops each at the 10,249 registers of the first synthesis (estimate). A
+chain that passes from one clock domain to the other does so through a lockup
+latch. No chain ends on
 a synchronizer's first stage, so a value that the first stage caught from the
 other domain passes at least one more flop before it reaches scan_out.
 
@@ -452,34 +533,52 @@ other domain passes at least one more flop before it reaches scan_out.
 
 Area follows NUM_REQ, the number of outstanding requests, which may be set
 from 48 to 64. The target is about 50,000 placed standard cells, fill, tap
-and decap cells aside. The estimate by unit is given in the following table.
+and decap cells aside. The first synthesis and placement run measured the
+counts in the following table at NUM_REQ 64.
 
-=======================================  ================
-Unit                                     Cells (estimate)
-=======================================  ================
-ibr_intake                               3,000
-ibr_tracker                              8,000
-ibr_xlate                                5,000
-ibr_replay and ibr_walker_link           4,000
-ibr_issue                                1,000
-ibr_reasm                                8,000
-ibr_cpl                                  11,000
-total at synthesis                       40,000
-repair, clock tree and scan buffers      about 10,000
-total placed                             about 50,000
-=======================================  ================
+============================================  ================
+Count (first synthesis and placement run)     Measured
+============================================  ================
+standard cells at synthesis                   39,379
+registers at synthesis                        10,249
+clock gates at synthesis                      252
+standard cells after placement, taps aside    48,140
+============================================  ================
 
-The per-slot bits sit in ibr_reasm and the slot base is implicit, so the split
-between the tracker and the reassembly buffer is the least certain part of
-the estimate. NUM_REQ is
-planned at 64 and set once, from the first synthesis count times its measured
-growth to placement, to come nearest to 50,000 cells. It moves the count by
-only about 2,000 cells, so a larger miss is reported as a corrected estimate,
-and the design is neither padded nor cut. Hold buffers on SRAM inputs would
-come on top, and the clock plan avoids them (section 9). The specification's
-ceiling of 100,000 cells bounds the synthesized netlist.
+Placement grew the count by a factor of 1.22. NUM_REQ moves the count by only
+about 2,000 cells, and 64 is the largest value allowed and gives the count
+nearest to 50,000, so NUM_REQ stays at 64. The specification's ceiling of
+100,000 cells bounds the synthesized netlist.
 
-The outline is derived as the following table gives.
+The plan's estimate for each unit and the count of the same unit synthesized
+alone in that run are given in the following table.
+
+=======================================  ==============  ====================
+Unit                                     Plan estimate   Measured, unit alone
+=======================================  ==============  ====================
+ibr_intake                               3,000           1,591
+ibr_tracker                              8,000           556
+ibr_xlate                                5,000           5,885
+ibr_replay                               4,000 (with     5,065
+                                         the link)
+ibr_walker_link                          --              1,743
+ibr_issue                                1,000           369
+ibr_reasm                                8,000           8,115
+ibr_cpl                                  11,000          11,249
+total at synthesis                       40,000          39,379 (whole block)
+repair, clock tree and scan buffers      about 10,000    --
+total placed                             about 50,000    48,140
+=======================================  ==============  ====================
+
+The units synthesized alone add up to 34,573 cells, against 39,379 for the
+whole block. The tracker is far below its estimate because the slot base is
+implicit, the request state lies in the header store, and the slot state sits
+in ibr_reasm at two bits a slot. The translation units are above theirs. Hold
+buffers on SRAM inputs would come on top of these counts, and the clock plan
+avoids them (section 9).
+
+The outline was derived from the macro area and an estimate of the cell area,
+as the following table gives.
 
 ==================================================  ================
 Quantity                                            Value
@@ -494,8 +593,9 @@ height, with the width twice the height             about 207 um
 width                                               about 414 um
 ==================================================  ================
 
-The outline of about 414 um by 207 um is the starting estimate. It is fixed
-from the first synthesis by the same derivation, and joins the
+The floorplan stage of the first synthesis and placement run repeats this
+derivation with the synthesized cell area and gives a die of 410.40 um by
+205.20 um, at 46.01% utilization at the floorplan. The outline joins the
 specification's limits at RTL freeze. The keep-out (section 7) takes about
 1,700 um2 of the core.
 
@@ -580,14 +680,25 @@ wire on reserved tracks.
 8.1 Structure
 -------------
 
-The grid is the cells' M1 and M2 rails, horizontal straps on M8 and vertical
-straps on M9. The M9 straps are the block's supply pins. Via stacks join the
-M9 straps to the rails they cross and to the M8 straps, and every stack keeps
-its M7 landing off the reserved tracks. The M9 straps are placed at a
-multiple of the reserved-track period (0.256 um), so that every stack lands
-at the same place between two reserved tracks. Each macro's M4 supply pins
-are horizontal, as the M8 straps are, so they are tied by vertical M5 straps
-over the macro and joined by via stacks to the M8 straps above it.
+The grid is built from the cells' M1 and M2 rails, vertical straps on M9 and,
+over the macros only, horizontal straps on M8. The M9 straps are the block's
+supply pins. The standard-cell rails join the M9 straps they cross directly,
+through via stacks from M2 to M9.
+
+Each macro's M4 supply pins are horizontal, so they are tied by vertical M5
+straps laid over the macro. M8 straps over the same macro join the M5 straps
+below and the M9 straps above.
+
+The plan had M8 straps across the rows as well. With them the grid tool left
+rails unconnected, because an M8 strap covers rails of both nets and the rails
+under it got no stack to M9. The M8 straps were therefore kept to the macros,
+which departs from the plan.
+
+Every stack keeps its M7 landing off the reserved tracks. The M9 straps, and
+the M5 straps over the macros, are centred between two reserved M7 tracks.
+The M9 straps are placed at a pitch of 5.12 um, which is twenty periods of the
+reserved tracks (0.256 um), so that every stack lands at the same place
+between two of them.
 
 8.2 Static IR Drop
 ------------------
@@ -616,19 +727,21 @@ neglected, and a single-cut stack from M9 to M2 about 80 ohm.
 
 A rail segment between two M9 straps at pitch p is fed from both ends, so its
 worst drop is j r p^2 / 8, where j is the rail's current per um and r its
-resistance per um, and each stack carries j p. The drops for two
+resistance per um, and each stack carries j p. The drops for three
 pitches are given in the following table.
 
-==========  =================  ==============  ====================
-M9 pitch    Rail segment       Via stack       Total
-==========  =================  ==============  ====================
-40 um       26.7 mV            9.3 mV          36 mV (5.1%)
-20 um       6.7 mV             4.7 mV          11.4 mV (1.6%)
-==========  =================  ==============  ====================
+=================  =================  ==============  ====================
+M9 pitch           Rail segment       Via stack       Total
+=================  =================  ==============  ====================
+40 um              26.7 mV            9.3 mV          36 mV (5.1%)
+20 um              6.7 mV             4.7 mV          11.4 mV (1.6%)
+5.12 um (built)    0.4 mV             1.2 mV          1.6 mV (0.2%)
+=================  =================  ==============  ====================
 
-The M9 strap pitch is therefore held to 20 um or less, a plan figure. The M8
-straps are placed at a pitch of about 10 um (plan figure), which puts four or
-more straps across each 46.8 um macro and keeps their own drop under 1 mV. A
+The plan held the M9 strap pitch to 20 um or less, and the built grid uses
+5.12 um. The M8 straps over each macro are placed at a pitch of 10.8 um, or
+half the macro's height where that is less, which puts four straps across
+each 46.8 um macro and keeps their own drop under 1 mV (estimate). A
 fakeram7_64x256 draws about 7 mA, so its stacks from M8 to its M4 pins must
 come to no more than about 0.7 ohm on each net, which is about 60 single-cut
 stacks (5 mV). The sign-off analysis replaces these estimates once the
@@ -695,14 +808,15 @@ derates early and late on cells and nets.
 -------------------
 
 The tag compare path runs from the tag macro's clock through its 218 ps
-clock-to-output (240 ps derated), the wire from the farthest tag macro, the
-62-bit compare and the 8-way select into the hit register. The bank mux path
-runs from a bank macro's clock through the 4 to 1 channel mux, about 120 um of
-wire from the farthest macro and the 2 to 1 stage into the gather line
-register. Both are planned at about 700 ps (estimate) against the 1081 ps left
-after setup uncertainty, before the early SRAM clock gives them more. The 512-bit gather bus
-crosses about 200 um between registers (plan figure), and the 512-bit return bus fans out
-from the return strip to all 16 bank macros in one cycle.
+clock-to-output (240 ps derated), the wire from the farthest tag macro, the 62-bit
+compare and the 8-way select into the hit register. The bank mux path runs
+from a bank macro's clock through the 4 to 1 channel mux, about 120 um of wire
+from the farthest macro and the 2 to 1 stage into the gather line register.
+Both are planned at about 700 ps (estimate) against the 1081 ps left after
+setup uncertainty, before the early SRAM clock gives them more. The 512-bit
+gather bus crosses about 200 um between registers (plan figure), and the
+512-bit return bus fans out from the return strip to all 16 bank macros in one
+cycle.
 
 10.3 Clock Crossings
 --------------------
@@ -722,43 +836,46 @@ in the same way.
 
 SLVT cells are at most 35% of the cell count. LVT is unrestricted.
 
-11. Verification and Sign-off Plan
-==================================
+11. Verification and Sign-off
+=============================
 
 The Interface Specification and a SystemVerilog reference model come before
-the RTL. The replay and completion ordering rules are model-checked in Murphi
-before the RTL of the replay queue and completion builder is written, with one
-model of the messages and one of the lookup pipeline with its tables, each at
-the smallest size at which requests collide. make model runs them outside CI.
-Each counterexample becomes a testbench case.
+the RTL. The replay, invalidation, walker link and completion ordering rules
+are model-checked in Murphi, with one model of the messages and one of the
+lookup pipeline with its tables, each at the smallest size at which requests
+collide. make model runs them outside CI, and both pass (Breccia-IBR Protocol
+Models, section 4). Each counterexample becomes a testbench case.
 
 The self-checking testbench is written from the Interface Specification by an
 author other than the RTL's, with the reference model as its scoreboard. Its
-runs are listed in the following table.
+runs, named as in the Breccia-IBR Verification, section 5, are listed in the
+following table. Each of them has been run on the RTL and passes.
 
 ============  ====================================================================
 Run           Content
 ============  ====================================================================
 workload      512-byte reads that hit, MPS 512, 496 cycles of fabric latency. It
-              prints the throughput figure over its steady-state window and gives
-              the activity for power.
+              prints the throughput over its steady-state window (section 3.5)
+              and gives the activity for power.
 latency       header to fab_req_valid of a hitting fragment on an idle block
-mixed         reads of every length and alignment, 3DW and 4DW headers, page
-              crossings, and the rate of single-line reads
-miss_fault    misses, walk merging, fills of both ways of one row, misses around a
+              (section 3.2), and the rate of single-line reads (section 3.5)
+sizes         reads of every length and alignment, 3DW and 4DW headers, page
+              crossings, dropped headers, at every MPS and RCB
+config        configuration packets with reads in flight
+misses        misses, walk merging, fills of both ways of one row, misses around a
               fill, fault fills, pages without read permission, a faulting first
               page of a page-crossing read under long fabric latency
-inval         invalidations in mid-request at RCB 64 and 128, under fabric
+invalidate    invalidations in mid-request at RCB 64 and 128, under fabric
               back-pressure, against outstanding walks and against reads still in
               the fabric
 poison        fab_rsp_err on the first, a middle and the last line of a completion
 backpressure  ready low on every output link and gaps on every input link
-config        configuration packets with reads in flight
 core_reset    core reset alone in mid-traffic, then an access in the first cycle
               after it ends
 walker_reset  walker reset alone in mid-traffic and in mid-message, then an access
-              in the first cycle after it ends
-random        a random mix of all of the above
+              in the first cycle after it ends, and link resets in quick
+              succession with stale acknowledgements
+random        a random mix of all of the above, with seeds 1 and 2
 ============  ====================================================================
 
 There is one level, breccia_ibr, with the modes func and shift, configured in
@@ -780,5 +897,8 @@ The project's own scripts measure the rest:
 - the first synthesis and placement counts, which set NUM_REQ
 - the placed timing of the gather path
 
-Each of them fails when it cannot run. No figure in this document is a
-measured result yet.
+Each of them fails when it cannot run. The four-state reset simulation has
+been run on the RTL and on the synthesized and placed netlists, and passes.
+The first synthesis and placement counts are given in section 6. Measured
+figures in this document name the run that gave them, and the others are
+plan figures or estimates.

@@ -3,13 +3,13 @@ Breccia-IBR Design Review
 ==================================
 
 The plan of Breccia-IBR, which has since become the Breccia-IBR Design
-Specification, was reviewed before any design work by reviewers who had no
-part in it and were given only the customer's requirements and the plan. They
-worked concrete cases through it, recomputed its budgets, and reported only
-the faults that they could show with a failing case. The plan was then fixed,
-and the fixes stand in the Design Specification and in the Breccia-IBR
-Interface Specification. No requirement was eased. The findings are given in
-the following table.
+Specification, was reviewed before any design work against the customer's
+requirements. The review worked concrete cases through it, recomputed its
+budgets, and reports only the faults that it could show with a failing case.
+The plan was then fixed, and the fixes stand in the Design Specification and
+in the Breccia-IBR Interface Specification. No requirement was eased. The
+findings are given in the following table, each with the run or script that
+covers it and whether that has run and passes on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +25,11 @@ the following table.
      - The tag macros have no write mask. A fill of way 5 in set 9 rewrites
        the whole row of its macro, so way 4 in the same row loses its tag and
        page while its valid flop stays set.
-     - A fill reads the row and writes it back with the new way, taking two
-       tag cycles ahead of lookups. A lookup of the same set in flight is
+     - A fill reads the row and writes it back with the new way, holding
+       lookups off for three cycles. A lookup of the same set in flight is
        compared with the filled way.
-     - miss_fault run, and the at-most-one-hit assertion in every run
-       (planned)
+     - misses and random runs (run, passing), and the at-most-one-hit
+       assertion in the RTL
    * - R2
      - high
      - core_rst_n alone. The walker half of the link keeps its pointers and
@@ -38,9 +38,9 @@ the following table.
        filled bits of reused slots, and the fabric's credits count twice.
      - The walker link is one reset domain behind four reset synchronizers.
        A link reset handshake comes before any walk, and the IOMMU sends no
-       response to older messages. The PCIe controller and the fabric agent
+       FILL for a WALK from before the link reset. The PCIe controller and the fabric agent
        are reset with the core.
-     - core_reset run (planned)
+     - core_reset and random seed 2 runs (run, passing)
    * - R3
      - high
      - walker_rst_n alone drops a queued invalidation, so a translation that
@@ -48,7 +48,7 @@ the following table.
        one walk two fills.
      - A walker reset clears every cache valid bit. Walks are sent again only
        after the link reset handshake.
-     - walker_reset run (planned)
+     - walker_reset and random seed 2 runs (run, passing)
    * - R4
      - high
      - A fragment that hit page P waits 50 cycles with fab_req_ready low. The
@@ -56,7 +56,7 @@ the following table.
        reads a freed page.
      - The acknowledgement waits until every fragment translated before the
        invalidation has returned on fab_rsp\_ (tightened by S3 below).
-     - inval run with fabric back-pressure (planned)
+     - invalidate run (run, passing)
    * - R5
      - medium
      - RCB 128, a 512-byte read at 0x5000. Lines 0 to 2 hit, an invalidation
@@ -64,7 +64,7 @@ the following table.
        boundary.
      - The fault point is the first faulted line rounded down to an RCB
        boundary, and the Completer Abort carries the remaining byte count.
-     - inval run at RCB 64 and 128 (planned)
+     - invalidate run at RCB 64 and 128 (run, passing)
    * - R6
      - medium
      - A fill retires walk W0 for page P while fragment G of P, which read the
@@ -73,36 +73,36 @@ the following table.
      - A walk stays visible for two cycles after its fill. An invalidation
        clears every matching way by hit vector, and an assertion checks that
        at most one way hits.
-     - protocol model of the lookup pipeline, and miss_fault run with misses
-       to one page around its fill (planned)
+     - protocol model of the lookup pipeline (run, passing), and misses run
+       with misses to one page around its fill (run, passing)
    * - R7
      - medium
      - A read at 0x3F00 crosses two pages. Page 3 faults at once while page
        4's fragments are in the fabric. The request's ID and slots are
        released at the Completer Abort, and page 4's late returns land in the
        slots of a newer request.
-     - Every fragment ends either issued or faulted, never dropped. The slots
-       after the fault point are released only as each is resolved, and the
-       request ID only with the last of them.
-     - miss_fault run with a faulting first page and long fabric latency
-       (planned)
+     - Every fragment ends either issued or faulted, never dropped. The
+       Completer Abort waits until every line after the fault point is
+       resolved, and those slots are released after it.
+     - misses run with a faulting first page and a held second page (run,
+       passing)
    * - R8
      - medium
      - The eighth line of a 512-byte completion returns with fab_rsp_err set
        after the header has left. The poisoned data goes out with EP clear,
        and no flop keeps the error.
-     - Each slot has an error bit, and a completion starts only when every
-       line that it carries is filled.
-     - poison run (planned)
+     - Each slot's state records a poisoned return, and a completion starts
+       only when every line that it carries is filled.
+     - poison run (run, passing)
    * - R9
      - medium
      - A request ID lived for the fabric latency plus 22 cycles, so full rate
        held only up to about 488 cycles of fabric latency.
-     - The ID is released once the builder has loaded its last completion,
-       and slots are released as they are gathered. The overhead is at most
-       16 cycles, so full rate holds up to 8 x NUM_REQ - 16 cycles (496 at
-       NUM_REQ 64).
-     - workload run (planned)
+     - The ID is released once the builder has queued its last completion,
+       and slots are released as they are gathered. As built an ID turns
+       over in the fabric latency plus 15 cycles, so full rate holds up to
+       497 cycles at NUM_REQ 64.
+     - workload run, 57.61 GB/s at 496 cycles (run, passing)
    * - R10
      - medium
      - An idle unit's clock gate latches an unknown enable at power-up, so its
@@ -110,7 +110,8 @@ the following table.
        unknown.
      - The clock-gate wrapper forces its enable while its domain's reset is
        asserted.
-     - four-state reset simulation on RTL and netlist (planned)
+     - four-state reset simulation on the RTL and on the synthesized and
+       placed netlists (run, passing)
    * - R11
      - medium
      - An 80 ps skew tree can put the pcie_hdr\_ registers 62 ps from the mean
@@ -134,7 +135,8 @@ the following table.
      - The target is 50,000 placed cells. NUM_REQ is set from the synthesis
        count times its growth, and a larger miss is reported as a corrected
        estimate.
-     - first synthesis and placement counts (planned)
+     - first synthesis and placement counts (run, 48,140 placed cells, and
+       NUM_REQ stays at 64)
    * - R14
      - low
      - No single 8 to 1 bank mux can lie within 90 um of all 16 bank macros,
@@ -149,7 +151,7 @@ the following table.
        (28.8 GB/s).
      - None. It is stated as a limit, because full rate is required for
        512-byte reads.
-     - mixed run, rate of single-line reads (planned)
+     - latency run, rate of single-line reads (run, passing)
 
 A later review of the fixed plan found the cases in the following table. Each
 is fixed in both specifications.
@@ -173,17 +175,17 @@ is fixed in both specifications.
      - Two ordinary flops follow each reset synchronizer, so that the reset
        also asserts on a clock edge and every reset path is timed.
      - fixed
-     - core_reset and walker_reset runs (planned)
+     - walker_reset run (run, passing)
    * - S2
      - A walk for page P is outstanding when the IOMMU changes P's mapping and
        invalidates it. The block has nothing cached and acknowledges at once.
        The fill, read from the old page table, then arrives and installs the
        withdrawn translation.
-     - An invalidation marks every outstanding walk for its page as stale.
-       The first fill of a stale walk is discarded and the walk is sent again
+     - An invalidation marks every walk for its page that has already been
+       sent as stale. The first fill of a stale walk is discarded and the walk is sent again
        with the same walk ID.
      - fixed
-     - inval run (planned)
+     - invalidate and random runs (run, passing)
    * - S3
      - A read of page P has been accepted by the fabric but not yet returned
        when the invalidation of P is acknowledged. The IOMMU reuses the page,
@@ -192,7 +194,7 @@ is fixed in both specifications.
        invalidation has returned on fab_rsp\_, counted by two epoch counters
        and an epoch bit for each slot.
      - fixed
-     - inval run with long fabric latency (planned)
+     - invalidate and walker_reset runs (run, passing)
    * - S4
      - walker_rst_n is asserted after the first flit of a WALK. After the
        reset the block sends LINK_RESET, which the IOMMU takes as the second
@@ -201,7 +203,7 @@ is fixed in both specifications.
      - Every flit carries a start bit, and a start flit discards any
        unfinished message.
      - fixed
-     - walker_reset and core_reset runs (planned)
+     - walker_reset run (run, passing)
    * - S5
      - An INV waits in the block's response FIFO when walker_rst_n clears the
        link. The invalidation is lost, and the IOMMU waits for its
@@ -210,6 +212,41 @@ is fixed in both specifications.
        acknowledged. The block discards the acknowledgements pending at the
        reset and treats the resent INVs as new.
      - fixed
-     - walker_reset run (planned)
+     - walker_reset run (run, passing)
 
-None of the runs and scripts named above has run yet.
+Two findings were made after the reviews, one by the message model and one by
+the workload run. They are given in the following table. L1 keeps its number
+from the Breccia-IBR Protocol Models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 30 8 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - L1
+     - Found by the message model. Walker resets follow one another while
+       the IOMMU still owes the LINK_RESET_ACK of an earlier LINK_RESET. The
+       block takes that stale acknowledgement for the current one and then
+       takes a FILL answering a WALK sent before the latest reset.
+     - A link reset token in the core half of the walker link, carried by
+       LINK_RESET and LINK_RESET_ACK. It advances at every link reset and is
+       cleared only when both resets are asserted together (Breccia-IBR
+       Interface Specification, sections 8.1 and 8.5).
+     - fixed
+     - message model and walker_reset run (run, passing)
+   * - P1
+     - Found by the workload run. Each read took all of its ring slots at
+       acceptance, so the slot ring bound full rate at about 488 to 492
+       cycles of fabric latency, and the run gave 57.03 GB/s at 496 cycles.
+     - Slots are taken one fragment at a time, each waiting until the gather
+       of an earlier request frees it (Breccia-IBR Interface Specification,
+       section 4.3). The run now gives 57.61 GB/s at 496 cycles.
+     - fixed
+     - workload run (run, passing)
+
+The clock tree items (R11, R12) and the placed gather path (R14) wait for a
+routed run with clock trees, and remain planned.

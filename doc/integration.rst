@@ -49,11 +49,16 @@ The IOMMU is not a reset partner of either pin. A reset of either pin resets
 the whole walker link, which then performs the link reset handshake of
 section 5.
 
+Each reset takes effect at the third rising edge of each clock after its pin
+falls, because it passes a release synchronizer and then two plain flops.
 While the logic behind a port is in reset, the port accepts no transfer.
-pcie_hdr_ready, pcie_cpl_valid, fab_req_valid and fab_rsp_credit are low
-while the core domain is in reset, and wlk_req_valid and wlk_rsp_ready are
-low while either half of the walker link is. They stay low for a few cycles
-after the reset ends, until the reset synchronizers release.
+pcie_hdr_ready, pcie_cpl_valid, fab_req_valid and fab_rsp_credit are low in
+every core_clk cycle after the third core_clk edge that follows the fall of
+core_rst_n. wlk_req_valid and wlk_rsp_ready are low in every walker_clk cycle
+after the third walker_clk edge that follows the fall of either pin. A
+transfer at that edge or an earlier one belongs to the traffic that the reset
+may cut. The outputs stay low for a few cycles after the reset ends, until
+the reset synchronizers release.
 
 3. Fabric Return Credits
 ========================
@@ -101,16 +106,24 @@ Every flit carries a start bit. The IOMMU discards an unfinished message when
 a start flit arrives, so that a reset in the middle of a message cannot hang
 its decoder.
 
-When the link leaves reset, the block sends LINK_RESET and waits for
-LINK_RESET_ACK before any other message. The IOMMU's side of the handshake is
-as follows:
+When the link leaves reset, the block sends LINK_RESET with its link reset
+token and waits for the LINK_RESET_ACK that carries the same token before any
+other message. The token advances at every link reset and survives a reset of
+either pin alone. It returns to 0 only when both resets are asserted together,
+as at power-up, when the IOMMU is reset too (Breccia-IBR Interface
+Specification, section 8.5). The IOMMU's side of the handshake is as follows:
 
-- It answers LINK_RESET with LINK_RESET_ACK.
-- It sends no response to a WALK or INV that it received before the
-  LINK_RESET.
+- It answers every LINK_RESET once, in order, with a LINK_RESET_ACK carrying
+  the LINK_RESET's token, including acknowledgements still owed when a later
+  link reset comes.
+- It sends no FILL for a WALK that it received before the LINK_RESET.
 - After LINK_RESET_ACK it sends again every INV that has not been
   acknowledged. The block treats these as new invalidations and discards the
   acknowledgements that were pending at the reset.
+
+The block discards every LINK_RESET_ACK with another token, whether the link
+is up or not, so an acknowledgement owed for an earlier LINK_RESET is never
+taken for the current one.
 
 An INV_ACK means that no read through the old translation is outstanding in
 the fabric or will be issued, so the IOMMU may reuse the page once it has the
@@ -134,10 +147,9 @@ the reset synchronizers. The block has 16 scan chains on scan_in and scan_out.
 7. Physical Integration
 =======================
 
-The outline is a rectangle twice as wide as it is high, about 414 um by
-207 um as the starting estimate. It is fixed after the first synthesis. The
-pin edges and layers are given in the Breccia-IBR Design Specification,
-section 7.2.
+The outline is a rectangle twice as wide as it is high. The first synthesis
+and placement run sized it at 410.40 um by 205.20 um. The pin edges and layers
+are given in the Breccia-IBR Design Specification, section 7.2.
 
 The top level places a process and thermal monitor inside the outline. Its
 keep-out is a square with sides of one fifth of the block height, centred 40%
@@ -152,7 +164,9 @@ wires.
 
 The supply pins are the block's vertical M9 straps, for VDD and for VSS, and
 the top connects to them along their length. M8 and M9 carry the block's grid
-and no signals.
+and no signals. The block's M8 straps lie over its macros only, and the
+standard-cell rails join the M9 straps directly (Breccia-IBR Design
+Specification, section 8.1).
 
 The specification's static IR drop limit of 3% applies from the top's supply
 to every cell. The block's own drop adds to the top's drop down to the M9

@@ -6,16 +6,15 @@ Breccia-IBR Protocol Models
 =========
 
 The replay, invalidation, walker link and completion ordering rules of
-Breccia-IBR are checked in two Murphi models before the replay queue and
-completion builder RTL is written. The message model (model/ibr_messages.m)
-follows every message between the block, the IOMMU, the fabric and the PCIe
-controller at the size where requests first collide. The lookup model
-(model/ibr_lookup.m) follows the translation cache and its tables cycle by
-cycle. Both are checked exhaustively by Rumur, and model/run.sh runs them.
+Breccia-IBR are checked in two Murphi models. The message model
+(model/ibr_messages.m) follows every message between the block, the IOMMU, the
+fabric and the PCIe controller at the size where requests first collide. The
+lookup model (model/ibr_lookup.m) follows the translation cache and its tables
+cycle by cycle. Both are checked exhaustively by Rumur, and model/run.sh runs
+them.
 
-The rules that the models needed beyond the Breccia-IBR Interface
-Specification are listed in section 5, and the failing runs that led to them
-are listed as testbench cases in section 6.
+The failures that the models found and the rules taken for them are listed
+in section 5, and the testbench cases made from them in section 6.
 
 2. Message Model
 ================
@@ -103,9 +102,15 @@ The message model leaves out the following.
   cut by a reset is lost with the FIFO.
 * FAULT records, poisoned returns, byte counts, RCB and MPS cutting, and the
   return credits. Each request line is one RCB.
-* A core reset and a walker reset asserted together. The token that tells one
-  LINK_RESET from another (section 5) is modelled as a count that never
-  wraps.
+* A core reset and a walker reset asserted together.
+* The width of the link reset token (section 5). The model's token is a count
+  that never wraps, while the block's token is 8 bits wide. The Breccia-IBR
+  Interface Specification, section 8.5, bounds the link resets while an
+  acknowledgement is owed, so that 8 bits suffice.
+* Fragments after the fault point. The model drops a request's fragments
+  that lie after its fault point, both those not yet translated and those
+  parked when their FILL arrives. The RTL issues or faults every fragment.
+  The Breccia-IBR Interface Specification, section 6.2, allows both.
 
 3. Lookup Model
 ===============
@@ -127,13 +132,13 @@ miss           the miss is held, and compared with the filled way while a
 walk table     the miss joins an outstanding walk, takes the page of a walk
                in its visibility window, is compared with the filled way, or
                starts a walk
-fill           first tag cycle: the row is read, parked fragments are released
-               with the fill's page and the walk becomes visible for two
-               cycles; second tag cycle: the row is written with the other
-               way from the read and the valid flop is set
-invalidation   one tag cycle: every matching way is cleared by hit vector,
+fill           In the first tag cycle the row is read, parked fragments are
+               released with the fill's page and the walk becomes visible
+               for two cycles. In the second the row is written with the
+               other way from the read and the valid flop is set.
+invalidation   In one tag cycle every matching way is cleared by hit vector,
                outstanding walks of the page are marked stale and visible
-               ones end
+               ones end.
 =============  ===============================================================
 
 A stale fill is dropped at the link and its walk is sent again. A walker
@@ -174,6 +179,11 @@ Only one set is modelled, because lookups of other sets do not touch its row
 or its walks. Permission bits, fault fills, LRU state and the walker link
 timing are left to the message model.
 
+The RTL spends one more cycle ahead of the two modelled fill cycles to choose
+its way, so a fill holds lookups off for three cycles (Breccia-IBR Design
+Specification, section 3.6). The model's victim is a free choice, so it covers
+every way that the RTL can choose.
+
 4. Runs
 =======
 
@@ -208,22 +218,23 @@ the following line.
 
 The models found the failures in the following table. Each was found on an
 earlier version of a model, fixed in the protocol, and checked again in the
-runs of section 4. Rules L1 to L3 are not yet in the Breccia-IBR Interface
-Specification.
+runs of section 4. Rule L1 is now part of the Breccia-IBR Interface
+Specification (sections 8.1 and 8.5). Rules L2 to L5 are internal to the
+block and stand in the Breccia-IBR Design Specification (sections 3.6 to 3.8).
 
 ====  ============================================  ===========================================
 Rule  Failure found                                 Rule taken
 ====  ============================================  ===========================================
-L1    Two walker resets close together: the IOMMU   LINK_RESET carries a link token and
+L1    Two walker resets close together. The IOMMU   LINK_RESET carries a link token and
       owes the LINK_RESET_ACK of the first when     LINK_RESET_ACK returns it. The block comes up
       the second clears the link, so the block      only on the acknowledgement with its own
       comes up on the older acknowledgement and     token and discards every other one, also
       the newer one arrives while it is up.         while up. The IOMMU answers each LINK_RESET
       Discarding a LINK_RESET_ACK that arrives      once, in order. The token must differ from
-      while up is not enough: the block then        that of every earlier LINK_RESET whose
-      takes a FILL answering a WALK sent before     acknowledgement can still arrive.
-      the second reset (found after 4.6 million
-      states).
+      while up is not enough, because the block     that of every earlier LINK_RESET whose
+      then takes a FILL answering a WALK sent       acknowledgement can still arrive.
+      before the second reset (found after 4.6
+      million states).
 L2    A request whose line 0 faults and whose       A request ID is released only when every
       line 1 is translated but not yet issued is    translated fragment of it has been issued
       released at its Completer Abort. The          and has returned, and none is parked.
@@ -250,20 +261,20 @@ did not hold outstanding. An invalidation that ends the visibility window of
 its page's walk is not needed with a window of two or three cycles, because
 the fill and the invalidation both hold the tag port, but the model ends it. A
 stale mark survives a walker reset, so the resent walk's first FILL is
-discarded once more, which costs a walk and is safe.
+discarded once more, which costs a walk and is safe. The RTL clears the stale
+mark at a walker reset instead (Breccia-IBR Design Specification, section
+5.3). This is safe too, because the IOMMU sends no FILL for a WALK that it
+received before the LINK_RESET.
 
-The link reset text of the Breccia-IBR Interface Specification, section 8.5,
-has the block discard a LINK_RESET_ACK that arrives while the link is up and
-the IOMMU answer in order, with no token.
-tests/cases/model_untagged_link_reset.m is the message model changed to that
-text (no token, and no FILL while the IOMMU owes a LINK_RESET_ACK). It fails
-after 417,480 states: the block comes up on the first reset's acknowledgement
-and then takes the FILL of a WALK that the IOMMU received before the second
-LINK_RESET, which it has not yet read. Rule L1 is therefore needed.
-
-The same section says that the IOMMU sends no response to a WALK or INV
-received before LINK_RESET. The IOMMU receives INV_ACK, not INV, and the model
-drops only the WALKs.
+An earlier text of the Breccia-IBR Interface Specification, section 8.5, had
+the block discard a LINK_RESET_ACK that arrives while the link is up and the
+IOMMU answer in order, with no token. tests/cases/model_untagged_link_reset.m
+is the message model changed to that text (no token, and no FILL while the
+IOMMU owes a LINK_RESET_ACK). It fails after 417,480 states. The block comes
+up on the first reset's acknowledgement and then takes the FILL of a WALK
+that the IOMMU received before the second LINK_RESET, which it has not yet
+read. Rule L1 is therefore needed, and the block carries the token in the
+core half of its walker link.
 
 6. Testbench Cases
 ==================
