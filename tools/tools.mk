@@ -56,6 +56,17 @@ define run_reset_x
 	    echo $$status > $(2).status
 endef
 
+# One testbench run of the file list $(1) with plusargs $(3) into the log $(2).
+# The run passes only when the simulator exits 0 and its last line is the
+# bench's pass line.
+define run_bench
+	mkdir -p $(dir $(2))
+	$(SIMULATOR) sim -f $(1) --top breccia_ibr_tb --seed 1 --threads 2 $(3) +period_ns=1.1111 > $(2) 2>&1 \
+	    || { tail -5 $(2); echo "bench: $(3) failed"; exit 1; }
+	tail -1 $(2) | grep -qx 'BENCH PASS' || { tail -5 $(2); echo "bench: $(3) did not pass"; exit 1; }
+	echo "bench: $(3) passed"
+endef
+
 # Shift of every scan chain of the netlist in the file list $(1) into the log
 # $(2), with the simulator's exit code in $(2).status.
 define run_scan_shift
