@@ -19,7 +19,7 @@ include scripts/checks.mk
 # Entry points
 # ------------------------------------------------------------------------------
 
-.PHONY: help test ci ci-function ci-early model clean
+.PHONY: help test ci ci-function ci-early bench model clean
 
 help:
 	@echo "make test      continuous integration checks (same as make ci)"
@@ -40,10 +40,35 @@ test: ci
 ci: ci-function flow-ci eqcheck-ci ci-early reset-x-rtl reset-x-netlist vt-share check-cases
 
 ci-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
 ci-early: place
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_DIR)/place/place.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
+
+# ------------------------------------------------------------------------------
+# Testbench in the simulator
+# ------------------------------------------------------------------------------
+
+BENCH_DIR   := $(BUILD)/bench
+BENCH_RUNS  := workload latency sizes config misses invalidate poison backpressure \
+               core_reset walker_reset random1 random2
+BENCH_FILES := sim/macros/fakeram7_64x256.sv sim/macros/fakeram7_64x28.sv \
+               sim/macros/fakeram_32x46.sv sim/cells/ICGx1_ASAP7_75t_R.sv \
+               $(shell cat rtl/files.f) \
+               $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench_args_random1 := +test=random +seed=1
+bench_args_random2 := +test=random +seed=2
+bench_args = $(or $(bench_args_$(1)),+test=$(1))
+
+$(BENCH_DIR)/files.f: design.json rtl/files.f
+	mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) > $@
+
+bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
+
+$(BENCH_DIR)/%.log: $(BENCH_DIR)/files.f FORCE
+	$(call run_bench,$(BENCH_DIR)/files.f,$@,$(call bench_args,$*))
 
 # ------------------------------------------------------------------------------
 # Protocol models
