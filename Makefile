@@ -3,7 +3,6 @@
 # ==============================================================================
 
 SHELL        := /bin/bash
-.SHELLFLAGS  := -eu -o pipefail -c
 .DEFAULT_GOAL := help
 
 TOP          := breccia_ibr
