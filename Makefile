@@ -36,7 +36,7 @@ test: ci
 # Function checks of the sign-off command, the flow through placement with
 # its own stops, equivalence of the placed netlist, the early sign-off of
 # the placed layout, and the project's own checks that need no routing.
-ci: ci-function flow-ci eqcheck-ci ci-early reset-x-rtl reset-x-netlist vt-share check-cases
+ci: ci-function flow-ci equivalence-ci ci-early reset-x-rtl reset-x-netlist vt-share check-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function

@@ -2,10 +2,11 @@
 # checks.tcl : checks that stop a stage
 # ==============================================================================
 
-# Reads the constraints and stops on any warning, such as a pattern that
-# matches nothing.
-proc read_constraints {file} {
-    sta::with_output_to_variable text { read_sdc $file }
+# Reads the constraints, of one mode if given, and stops on any warning, such
+# as a pattern that matches nothing.
+proc read_constraints {file {mode ""}} {
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    sta::with_output_to_variable text { read_sdc {*}$options $file }
     puts -nonewline $text
     set warnings [lsearch -all -inline -regexp [split $text \n] {(?i)warning}]
     if {[llength $warnings] > 0} {

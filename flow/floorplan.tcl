@@ -106,11 +106,13 @@ proc macros_of {master pattern} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Lower-left corner in um, put down on the site and row grid of the core
+# Lower-left corner in um, put down on the site grid of the core and on the
+# M4 track grid. The SRAMs' M4 pins are only 24 nm tall, and the router finds
+# no way into them off their track.
 proc place_sram {inst x y orient} {
-    global core_margin site_width row_height dbu
+    global core_margin site_width macro_y_grid dbu
     set x [expr {$core_margin + floor(($x - $core_margin) / $site_width + 1e-6) * $site_width}]
-    set y [expr {$core_margin + floor(($y - $core_margin) / $row_height + 1e-6) * $row_height}]
+    set y [expr {$core_margin + floor(($y - $core_margin) / $macro_y_grid + 1e-6) * $macro_y_grid}]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM

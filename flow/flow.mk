@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : synthesis, floorplan and placement targets
+# flow.mk : layout stages, hand-off views and sign-off
 # ==============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -11,13 +11,14 @@ SDC_FUNC      ?= constraints/breccia_ibr_func.sdc
 SDC_SHIFT     ?= constraints/breccia_ibr_shift.sdc
 SDC_COMMON    ?= constraints/breccia_ibr_common.sdc
 
-export PLATFORM_DIR FLOW_DIR DESIGN_TOP RTL_FILE_LIST SDC_FUNC
+export PLATFORM_DIR FLOW_DIR DESIGN_TOP RTL_FILE_LIST SDC_FUNC SDC_SHIFT
 export SYNTH_DIR = $(FLOW_DIR)/synth
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place flow-ci check-floorplan-case check-constraints-cases eqcheck-ci flow-picture flow-congestion FORCE
+.PHONY: synth floorplan place flow-ci check-floorplan-case check-constraints-cases equivalence-ci flow-picture flow-congestion FORCE
+.PHONY: stitch cts route eco final gds views layout-picture signoff signoff-quick
 
 # ------------------------------------------------------------------------------
 # Content of the inputs
@@ -48,13 +49,19 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth/inputs.sha
 
 # Each stage reads the database of the one before and writes its own .odb and
 # .def under $(FLOW_DIR)/<stage>.
-LAYOUT_STAGES = floorplan pdn rules pins scan place
+LAYOUT_STAGES = floorplan pdn rules pins scan place stitch cts route eco final
+TIMED_INPUTS   = flow/rules.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 floorplan_from = $(FLOW_DIR)/synth/synth.v
 pdn_from       = $(FLOW_DIR)/floorplan/floorplan.odb
 rules_from     = $(FLOW_DIR)/pdn/pdn.odb
 pins_from      = $(FLOW_DIR)/rules/rules.odb flow/rules.tcl
 scan_from      = $(FLOW_DIR)/pins/pins.odb
 place_from     = $(FLOW_DIR)/scan/scan.odb flow/rules.tcl $(SDC_FUNC) $(SDC_COMMON)
+stitch_from    = $(FLOW_DIR)/place/place.odb flow/rules.tcl
+cts_from       = $(FLOW_DIR)/stitch/stitch.odb $(TIMED_INPUTS)
+route_from     = $(FLOW_DIR)/cts/cts.odb $(TIMED_INPUTS)
+eco_from       = $(FLOW_DIR)/route/route.odb $(TIMED_INPUTS)
+final_from     = $(FLOW_DIR)/eco/eco.odb
 
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sha: $$(filter $(FLOW_DIR)/%,$$($(1)_from)) FORCE
@@ -74,6 +81,16 @@ synth: $(FLOW_DIR)/synth/synth.v
 floorplan: $(FLOW_DIR)/scan/scan.odb
 
 place: $(FLOW_DIR)/place/place.odb
+
+stitch: $(FLOW_DIR)/stitch/stitch.odb
+
+cts: $(FLOW_DIR)/cts/cts.odb
+
+route: $(FLOW_DIR)/route/route.odb
+
+eco: $(FLOW_DIR)/eco/eco.odb
+
+final: $(FLOW_DIR)/final/final.odb
 
 # The project's floorplan check runs in OpenROAD on the DEF.
 CHECK_FLOORPLAN = openroad -exit scripts/check_floorplan.tcl
@@ -115,7 +132,7 @@ check-constraints-cases: place
 	    grep -h '^Error' $$log; \
 	done
 
-eqcheck-ci: place
+equivalence-ci: place
 	$(run_equivalence)
 
 # Picture of the placed block, drawn by OpenROAD's GUI library
@@ -127,3 +144,106 @@ flow-picture: place
 # Congestion of the placed block by a global route that is not kept
 flow-congestion: place
 	$(call run_stage_script,congestion,$(FLOW_DIR)/place/congestion.log)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# KLayout streams the final DEF with the platform's layer map and puts in the
+# cells' layouts. The SRAMs have none and stay black boxes.
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeram_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final/final.gds: $(FLOW_DIR)/final/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final/final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	    -rd cell_gds="$(CELL_GDS)" -rd black_boxes="fakeram*" > $(FLOW_DIR)/final/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/final/final.gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR  = $(FLOW_DIR)/views
+VIEW_SDC   = $(VIEWS_DIR)/sdc
+
+# One view, $(1), at one corner, $(2), in a session of its own
+define run_view
+	mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC_DIR=$(VIEW_SDC) \
+	    $(call run_stage_script,views,$(VIEWS_DIR)/$(1)_$(2).log)
+endef
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final/final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/final/final.v $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/final/final.odb flow/views.tcl
+	$(call run_view,lef,none)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FLOW_DIR)/final/final.odb flow/views.tcl
+	$(call run_view,spef,none)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc &: $(FLOW_DIR)/final/final.odb flow/views.tcl $(TIMED_INPUTS)
+	$(call run_view,sdc,none)
+
+# The timing models are written from a copy of the constraints without the
+# ports' driving cell, which the model would otherwise count into every arc.
+$(VIEW_SDC)/sdc.stamp: $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
+	mkdir -p $(@D)
+	for sdc in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(@D)/$$(basename $$sdc); done
+	touch $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final/final.odb flow/views.tcl $(VIEW_SDC)/sdc.stamp flow/timing.tcl
+	$(call run_view,liberty,$*)
+
+views: $(VIEW_FILES)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+layout-picture: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final/final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final/final.def PICTURE_PNG=$@ PICTURE_LAYERS="M5 M6 M7" PICTURE_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_QUICK  ?= slack,electrical,clocks
+PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift
+CHECKS_FILE     = scripts/checks.mk
+CHECK_SETTINGS  = CHECK_STAGE=final CHECK_CHAINS=$(FLOW_DIR)/stitch/chains.txt
+
+# Every level is rebuilt as needed, then sign-off and the project's own checks
+# run, which the Makefile takes from $(CHECKS_FILE). All of them run before
+# the target fails on any.
+signoff: $(FLOW_DIR)/final/final.gds $(FLOW_DIR)/synth/synth.v views
+	failed=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) || failed=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    if grep -q "^$$check:" $(CHECKS_FILE); then \
+	        $(MAKE) --no-print-directory $(CHECK_SETTINGS) $$check || failed=1; \
+	    else \
+	        echo "signoff: $$check is not in $(CHECKS_FILE)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Slack, electrical and clock checks alone, between layouts
+signoff-quick: $(FLOW_DIR)/final/final.gds
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_QUICK) --out build/signoff_quick

@@ -18,4 +18,5 @@ foreach layer [[ord::get_db_tech] getLayers] {
     set shown [expr {[$layer getName] in $::env(PICTURE_LAYERS) ? "true" : "false"}]
     lappend options -display_option [list Layers/[$layer getName] $shown]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -21,9 +21,9 @@ foreach vt {R L SL} {
         lappend slow_libs [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
     }
 }
-foreach master $sram_masters {
-    lappend slow_libs $platform_dir/lib/NLDM/$master.lib
-}
+set fast_libs     [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set macro_libs    [lmap master $sram_masters { string cat $platform_dir/lib/NLDM/ $master .lib }]
+lappend slow_libs {*}$macro_libs
 
 set site_name     asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
@@ -69,6 +69,7 @@ set tag_channel        20.0
 set tag_row_gap        1.08
 
 set macro_halo         2.0          ;# rows kept off every macro edge
+set macro_y_grid       0.048        ;# M4 track pitch, so that SRAM pins lie on track
 
 # ------------------------------------------------------------------------------
 # Rules of the yield team
@@ -125,3 +126,52 @@ set place_density      0.60
 set setup_margin       0                 ;# ps kept beyond the SDC's uncertainty
 set clock_wire_layer   M5
 set worst_path_count   10
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+set scan_chains        16
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_columns       5            ;# regions of the core_clk chains, one chain each
+set scan_rows          3
+set scan_stripe        4.32         ;# um, sixteen rows to a pass of the serpentine
+set sync_first_pattern {*_sync.first_q*}
+set lockup_master      DLLx1_ASAP7_75t_R
+set scan_buffer        BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_max_skew     30           ;# ps of the 80 allowed, the rest left to routing
+set sram_early         50           ;# ps, SRAM clock ahead of the registers feeding it
+set sram_sample        40           ;# feeding registers timed per SRAM
+set cts_setup_margin   10           ;# ps kept for the routed wires
+set cts_hold_margin    5
+set sram_clock_buffer  BUFx8_ASAP7_75t_SL
+set sram_levels        4            ;# tree levels tried above the leaf buffer
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment   0.05         ;# share of M2 to M7 held back from global routing
+set route_setup_stop   150          ;# ps of setup miss at global route that stops the stage
+set route_setup_margin 5            ;# ps
+set route_hold_margin  2
+set route_threads      8
+set route_time_limit   1500         ;# s of detailed routing
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set rcx_rules          $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# ECO on the routed block
+# ------------------------------------------------------------------------------
+
+set eco_setup_margin   0            ;# ps
+set eco_hold_margin    2
+set eco_time_limit     1200         ;# s of detailed routing

@@ -65,3 +65,33 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted in the layout, after synthesis"
+
+# ------------------------------------------------------------------------------
+# Latches
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_chain15_lockup_latch"]
+reason = "lockup latch where scan chain 15 passes from the walker_clk flops to the core_clk flops"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_walker_link.u_request_fifo.write_gray_q", "u_walker_link.u_request_fifo.read_gray_q",
+          "u_walker_link.u_response_fifo.write_gray_q", "u_walker_link.u_response_fifo.read_gray_q"]
+reason = "Gray-coded pointers of the walker link FIFOs, each bit into a two-stage ibr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_walker_link.u_request_fifo.g_entry*", "u_walker_link.u_response_fifo.g_entry*"]
+reason = "FIFO words, copied to the read side's head register only after their write pointer has passed the synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "walker_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a reset synchronizer in both clock domains"

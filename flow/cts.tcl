@@ -1,0 +1,272 @@
+# ==============================================================================
+# cts.tcl : clock trees, SRAM clocks and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set stage_dir $flow_dir/cts
+file mkdir $stage_dir
+
+read_fast_libraries
+read_db $flow_dir/stitch/stitch.odb
+read_constraints $sdc_func func
+define_scene func_slow -mode func -liberty $slow_libs
+define_scene func_fast -mode func -liberty [concat $fast_libs $macro_libs]
+source [file join [file dirname [info script]] rules.tcl]
+
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The first timing update prints the fast libraries' warnings on arcs that the
+# slow ones lack, which would otherwise land in the check below.
+report_worst_slack -max
+check_constrained
+check_macros
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# apart from the registers. Their clock pins leave the net here and join the
+# register tree below.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    if {[[$clock_pin getNet] getName] ne "core_clk"} {
+        error "cts: [$inst getName] is not clocked by core_clk"
+    }
+    $clock_pin disconnect
+    lappend srams $inst
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -apply_ndr none -no_inverters
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+
+# Mean of early and late clock arrival at a pin, in ps
+proc clock_arrival {pin scene} {
+    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    set at [string first "(core_clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+        error "cts: no core_clk arrival at [get_full_name $pin]: $text"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Buffers of the ungated core_clk tree that clock registers
+set leaves {}
+set pending [list [$block findNet core_clk]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        foreach load [$output getITerms] {
+            set sink [$load getInst]
+            if {[$sink findITerm CLK] ne "NULL" && ![string match ICG* [[$sink getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+        lappend pending $output
+    }
+}
+puts "SRAM clocks: [llength $leaves] leaf buffers in the ungated core_clk tree"
+
+# Each SRAM gets a clock buffer at its pin, fed from the input net of the
+# leaf buffer nearest to the pin, or of one of the buffers above that. Every
+# level is measured with all SRAMs on it, and each SRAM then keeps the level
+# that brings its clock nearest to the wanted lead over the registers that
+# feed it.
+set sram_report [open $stage_dir/sram_clock.rpt w]
+foreach inst $srams {
+    set name    [$inst getName]
+    set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set clocks {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $pin is_register_clock]} continue
+        set source [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$source ne "NULL" && ![[$source getMaster] isBlock]} {
+            lappend clocks [list [get_full_name $pin] $pin]
+        }
+    }
+    set clocks [lsort -dictionary -index 0 $clocks]
+    if {[llength $clocks] == 0} {
+        error "cts: no register feeds $name"
+    }
+    dict set sram_sampled $name [lmap entry $clocks { lindex $entry 1 }]
+
+    set pin_box [[$inst findITerm clk] getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    set nearest ""
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set ladder {}
+    set buffer $nearest
+    while {[llength $ladder] < $sram_levels && $buffer ne ""} {
+        set net [[$buffer findITerm A] getNet]
+        lappend ladder $net
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+                set buffer $driver
+            }
+        }
+    }
+    dict set sram_ladder $name $ladder
+
+    set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_clock_buffer]
+    set sram_net    [odb::dbNet_create $block ${name}_clock]
+    $sram_net setSigType CLOCK
+    [$sram_buffer findITerm Y] connect $sram_net
+    [$inst findITerm clk] connect $sram_net
+    $sram_buffer setLocation $x $y
+    $sram_buffer setPlacementStatus PLACED
+}
+
+# Mean clock arrival of the registers that feed an SRAM, less that of the SRAM
+proc sram_lead {name scene} {
+    global sram_sampled sram_sample
+    set pins  [dict get $sram_sampled $name]
+    set step  [expr {max(1, [llength $pins] / $sram_sample)}]
+    set times {}
+    for {set i 0} {$i < [llength $pins]} {incr i $step} {
+        lappend times [clock_arrival [lindex $pins $i] $scene]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times] - [clock_arrival [get_pins $name/clk] $scene]}
+}
+
+# The SRAM's buffer onto a level of its ladder, the top one where it is short
+proc hang_sram {name level} {
+    global block sram_ladder
+    set ladder [dict get $sram_ladder $name]
+    set net    [lindex $ladder [expr {min($level, [llength $ladder] - 1)}]]
+    set input  [[$block findInst ${name}_clock_buffer] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    return $net
+}
+
+for {set level 0} {$level < $sram_levels} {incr level} {
+    foreach inst $srams {
+        hang_sram [$inst getName] $level
+    }
+    estimate_parasitics -placement
+    foreach inst $srams {
+        set name [$inst getName]
+        dict set sram_leads $name $level [sram_lead $name func_slow]
+    }
+}
+foreach inst $srams {
+    set name [$inst getName]
+    set best ""
+    dict for {level lead} [dict get $sram_leads $name] {
+        if {$best eq "" || abs($lead - $sram_early) < abs($best_lead - $sram_early)} {
+            set best $level
+            set best_lead $lead
+        }
+    }
+    dict set sram_source $name [list [hang_sram $name $best] $best]
+}
+estimate_parasitics -placement
+foreach inst $srams {
+    set name [$inst getName]
+    puts [format "SRAM clocks: %-28s level %d, early by %5.1f ps, %s on each level" $name \
+              [lindex [dict get $sram_source $name] 1] [sram_lead $name func_slow] \
+              [lmap lead [dict values [dict get $sram_leads $name]] { format %.1f $lead }]]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival once the tree is
+# there, so both modes are read again. Shift mode joins here, so that its
+# paths get hold repair too.
+read_modes
+
+estimate_parasitics -placement
+
+foreach scene {func_slow func_fast} {
+    foreach inst $srams {
+        set name [$inst getName]
+        puts $sram_report [format "%-10s %-28s from %-28s early by %5.1f ps" $scene $name \
+                               [[lindex [dict get $sram_source $name] 0] getName] [sram_lead $name $scene]]
+    }
+}
+close $sram_report
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_scenes $stage_dir/slack_before_repair.rpt
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+repair_design
+# Setup repair leaves the tree alone, as its last steps would trade register
+# skew for slack beyond the skew target.
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $cts_hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+puts "Hold repair: $hold_buffers cells added"
+
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supply_pins
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_scenes $stage_dir/slack.rpt
+set summary [open $stage_dir/hold_cells.rpt w]
+puts $summary "hold cells added $hold_buffers"
+close $summary
+report_tns -digits 1
+report_clock_latency -digits 1 > $stage_dir/latency.rpt
+report_clock_skew -digits 1    > $stage_dir/skew.rpt
+report_clock_skew -hold -digits 1 >> $stage_dir/skew.rpt
+report_checks -path_delay max -group_path_count $worst_path_count -sort_by_slack -digits 1 \
+    > $stage_dir/worst_paths.rpt
+report_checks -path_delay min -group_path_count $worst_path_count -sort_by_slack -digits 1 \
+    > $stage_dir/hold_paths.rpt
+report_design_area
+
+write_db      $stage_dir/cts.odb
+write_def     $stage_dir/cts.def
+write_verilog $stage_dir/cts.v

@@ -1,0 +1,138 @@
+# ==============================================================================
+# eco.tcl : last repairs on the routed block
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set stage_dir $flow_dir/eco
+file mkdir $stage_dir
+
+read_fast_libraries
+read_db $flow_dir/route/route.odb
+read_modes
+source [file join [file dirname [info script]] rules.tcl]
+
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# Instances and their places on each signal net, to find the nets that a
+# repair touched
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set entries {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                                 [[$inst getMaster] getName]]
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+# Count of ends that miss setup or hold, and of slew, load and fanout faults
+proc violations {} {
+    set count 0
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        if {[sta::worst_slack -max -scene $scene] < 0} { incr count }
+        if {[sta::worst_slack -min -scene $scene] < 0} { incr count }
+    }
+    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {[regexp {VIOLATED} $text]} { incr count }
+    return $count
+}
+
+# ------------------------------------------------------------------------------
+# Timing of the routed block
+# ------------------------------------------------------------------------------
+
+# Extraction here would drop the router's patches from the database that is
+# written, so the routed block is timed from the routing stage's SPEF.
+read_spef $flow_dir/route/route.spef
+report_scenes $stage_dir/slack_before.rpt
+set misses [violations]
+
+# Markers that routing left count too, as a new detailed route goes on from
+# the wires there.
+set_thread_count $route_threads
+detailed_route -check_only -output_drc $stage_dir/drc_before.rpt
+set file    [open $stage_dir/drc_before.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "ECO: $markers routing markers"
+incr misses $markers
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+if {$misses == 0} {
+    puts "ECO: no setup, hold, electrical or routing miss, nothing to repair"
+} else {
+    set before [net_pins]
+    set kept {}
+    foreach inst [$block getInsts] {
+        dict set kept [$inst getName] [[$inst getMaster] getName]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Only new and resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets whose pins changed or moved lose their wires and are routed anew.
+    set after [net_pins]
+    set touched 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "ECO: $touched nets rerouted"
+    global_route -end_incremental
+
+    set_thread_count $route_threads
+    detailed_route -output_drc $stage_dir/drc.rpt -droute_time_limit $eco_time_limit -verbose 1
+    check_antennas
+    filler_placement [lmap cell $fill_cells { regsub {_R$} $cell {_*} }]
+    global_connect
+    check_placement -verbose
+    check_supply_pins
+}
+
+write_db  $stage_dir/eco.odb
+write_def $stage_dir/eco.def
+
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+write_spef $stage_dir/eco.spef
+read_spef  $stage_dir/eco.spef
+report_scenes $stage_dir/slack.rpt
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
