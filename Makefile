@@ -70,6 +70,13 @@ $(BENCH_DIR)/%.log: $(BENCH_DIR)/files.f FORCE
 	$(call run_bench,$(BENCH_DIR)/files.f,$@,$(call bench_args,$*))
 
 # ------------------------------------------------------------------------------
+# Layout picture of the README, drawn from the final layout
+# ------------------------------------------------------------------------------
+
+doc/layout.png: $(FLOW_DIR)/final.png
+	convert $< -resize 640x $@
+
+# ------------------------------------------------------------------------------
 # Protocol models
 # ------------------------------------------------------------------------------
 

@@ -20,7 +20,15 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 1     2026-12-20  placement       -64.5        -306.7     --        0            --          7,676            first_placement.rst
 2     2026-12-20  placement       +54.6        0          --        0            --          7,676            first_placement.rst
+3     2026-12-20  clock tree      +62.5        0          +10.0     --           --          --               first_route.rst
+4     2026-12-20  global route    -1.1         --         +5.4      267          --          --               first_route.rst
+5     2026-12-20  detailed route  +36.9        0          +10.5     --           2,007       --               first_route.rst
+6     2026-12-20  sign-off        -821.8       --         +8.7      --           --          --               first_route.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
-ideal clocks.
+ideal clocks. Runs 3 to 5 are the flow's own timing of the first routed pass
+after each stage's repair, with propagated clocks; run 5 includes the ECO
+stage. Run 6 is the sign-off command's timing of run 5's layout with
+extracted parasitics, where the worst setup path is a scan input in the
+functional mode.

@@ -71,6 +71,13 @@ reason = "scan flops and chains are inserted in the layout, after synthesis"
 # ------------------------------------------------------------------------------
 
 [[allow]]
+what   = "unread_input"
+names  = ["pcie_hdr_data[10]", "pcie_hdr_data[11]", "pcie_hdr_data[14]", "pcie_hdr_data[15]",
+          "pcie_hdr_data[16]", "pcie_hdr_data[17]", "pcie_hdr_data[19]", "pcie_hdr_data[23]",
+          "pcie_hdr_data[96]", "pcie_hdr_data[97]"]
+reason = "header bits that the block does not use: the T9, T8, LN, TH, TD, EP and AT fields of DW0 and the reserved low address bits of a 4DW header (Interface Specification, section 4.1)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_chain15_lockup_latch"]
 reason = "lockup latch where scan chain 15 passes from the walker_clk flops to the core_clk flops"
