@@ -118,7 +118,8 @@ covers it and whether that has run and passes on the design as built.
        arrival, beyond the sign-off's port register bar of 55.6 ps.
      - Port registers lie within 40 ps of their clock's mean arrival at every
        corner.
-     - skew script (planned)
+     - skew script on the first routed layout (run, port registers within
+       26.6 ps at every corner)
    * - R12
      - medium
      - The 5,458 SRAM input pins each need about 63 ps of hold at the fast
@@ -126,7 +127,9 @@ covers it and whether that has run and passes on the design as built.
      - The SRAM clock pins are clocked 40 to 60 ps ahead of the registers
        that drive them, as a designed offset reported apart from the register
        skew.
-     - hold buffer count of the first clock tree run (planned)
+     - hold buffer count of the first clock tree run (run, 3,070 at the
+       clock tree and 7,269 after routing; the SRAM lead reached only 18.7 to
+       51.4 ps at SS, which stays open)
    * - R13
      - low
      - The unit estimates add up to 40,000 cells at synthesis, while NUM_REQ
@@ -143,7 +146,9 @@ covers it and whether that has run and passes on the design as built.
        whose rows span 140 um and whose channels lie 87 um apart.
      - A 4 to 1 mux in each channel is followed by a 2 to 1 stage, with about
        120 um of wire budgeted.
-     - placed timing of the gather path (planned)
+     - placed timing of the gather path (run, the bank mux path met after
+       repair in the first routed pass, while the write paths into the same
+       macros only just met)
    * - R15
      - low
      - The single-ported header store needs a write and a read for each
@@ -248,5 +253,6 @@ from the Breccia-IBR Protocol Models.
      - fixed
      - workload run (run, passing)
 
-The clock tree items (R11, R12) and the placed gather path (R14) wait for a
-routed run with clock trees, and remain planned.
+The clock tree items (R11, R12) and the placed gather path (R14) were run on
+the first routed layout. The SRAM clock lead of R12 is still outside its
+window and stands among the open items.
