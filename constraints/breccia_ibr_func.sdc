@@ -30,13 +30,3 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n walker_rst
 # The synchronizer's second stage settles the release, so no hold check
 # applies from the asynchronous pin.
 set_false_path -hold -from [get_ports {core_rst_n walker_rst_n}] -to $reset_synchronizers
-
-# ------------------------------------------------------------------------------
-# Scan inputs
-# ------------------------------------------------------------------------------
-
-# scan_in is timed against core_clk, but chain 15 starts on walker_clk flops,
-# whose scan inputs scan_en = 0 deselects in this mode. The path carries no
-# functional data and is timed in the shift mode, where both clocks run at
-# 10 ns, so only the crossing to walker_clk is cut here.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks walker_clk]

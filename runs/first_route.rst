@@ -56,9 +56,12 @@ found one failing path in the functional mode at both corners. It starts at
 scan_in[15], which the constraints time against core_clk, and ends on the
 scan input of a walker_clk flop at the head of chain 15. scan_en = 0
 deselects that input in the functional mode, so the path carries no data
-there, and it is timed in the shift mode with both clocks at 10 ns. The
-functional constraints now cut only this crossing, with the reason written
-beside it. The next layout carries the change.
+there, and it is timed in the shift mode with both clocks at 10 ns. A false
+path from scan_in to walker_clk in the functional constraints was tried and
+failed the early sign-off's exceptions check on the placed layout, where the
+chains are not yet stitched and the exception matches no path, so it was
+taken out again. Reordering chain 15 to start on core_clk flops, or giving
+scan_in a walker_clk budget, remains to be done.
 
 .. code-block:: text
 
