@@ -13,6 +13,7 @@ THREADS      ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 # ------------------------------------------------------------------------------
 # Entry points
@@ -24,6 +25,7 @@ help:
 	@echo "make test      continuous integration checks (same as make ci)"
 	@echo "make bench     testbench runs in the simulator"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make mutant-proof   proof of mutant 20 (outside CI)"
 	@echo "make synth floorplan place   layout stages"
 	@echo "make signoff   full rebuild and sign-off"
 
@@ -85,4 +87,4 @@ model:
 	bash model/run.sh
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/ci
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/ci $(BUILD)/formal
