@@ -326,7 +326,8 @@ Number  Mutant                                          Outcome
 ======  ==============================================  ===========================
 6       compare_set_q[4] stuck at 0 in the enable of    extra clock enable only,
         the valid clock gate of translation set 45      by reasoning
-20      write enable of u_replay.u_payload0 stuck at 1  not observable at the ports
+20      write enable of u_replay.u_payload0 stuck at 1  not observable at the ports,
+                                                        proved (make mutant-proof)
 22      bit 2 of the taken-ID compare constant          redundant mask, by
         inverted in u_tracker.unavailable               reasoning
 ======  ==============================================  ===========================
@@ -349,13 +350,37 @@ word therefore never reaches a port, and no run of the bench can catch the
 mutant. The check keeps it as a survivor because its own analysis of the
 macro's pins does not finish within its time limit.
 
-This was confirmed on copies of the RTL outside the repository. With the
-mutation applied by hand, all twelve runs pass. With an unmutated copy of
-the macro placed beside the mutated one, the two read words were compared in
-every core_clk cycle after the first reset of each run. They differed in 9,872
-reads that followed a park and in none of the 10,441 reads used by the data
-stage. A k-induction proof of ibr_replay in SymbiYosys, with both macros
-written as arrays, showed that every valid entry holds the same word in both
-and that the data stage always reads equal words. The proof assumes that no
-fragment is parked into an occupied entry, which is the condition of the
-module's own overflow assertion.
+In the mutants check of run 12 every run passed with mutant 20 in place. The
+target make mutant-proof, which runs outside CI, proves the mutant
+unobservable by k-induction in SymbiYosys. It applies the mutation to a copy
+of ibr_replay in the build folder, by a patch that ties the write enable of
+u_payload0 to 1 and leaves out the module's own assertions. The harness
+models the mutated macro and an unmutated one beside it as arrays of 32
+words, and u_payload1 as an array too. Every input of ibr_replay is free, and
+the gated registers are moved onto core_clk with their gate as an enable. A
+read word after a cycle without chip enable is left free in both models, as
+the simulation model makes it unknown.
+
+From the first reset on, the proof holds the properties of the following
+table in every cycle.
+
+========  ===================================================================
+Property  Statement
+========  ===================================================================
+P1        Every valid entry holds the same word in both macros.
+P2        The word read by the data stage is the same in both macros.
+P3        A fragment in the read stage sits in a valid entry (needed by the
+          induction).
+========  ===================================================================
+
+The proof needs no assumption on the inputs. It also holds where a fragment
+is parked into an occupied entry, which the module's overflow assertion rules
+out, because a park writes the same word into both macros. P2 also shows that
+the data stage never uses a word read in a cycle without chip enable.
+
+The target first runs a bad case that must fail. The same harness, with both
+arrays assumed equal up to the first cycle after a reset, asserts that every
+entry holds the same word in both macros whether it is valid or not. The
+proof must find the mutant's write into the entry freed by a read, as a
+counterexample from reset. A proof that ends undecided, times out or cannot
+run fails the target as well.
