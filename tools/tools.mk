@@ -5,10 +5,31 @@
 ifndef TOOLS_MK_INCLUDED
 TOOLS_MK_INCLUDED := 1
 
-SYNTHESIS  ?= gatesyn
-LAYOUT     ?= laypnr
-SIMULATOR  ?= poppy
+SYNTHESIS   ?= gatesyn
+LAYOUT      ?= laypnr
+SIMULATOR   ?= poppy
 EQUIVALENCE ?= eqcheck
+
+# ------------------------------------------------------------------------------
+# Presence of the tools
+# ------------------------------------------------------------------------------
+
+# Every tool is looked up before the target fails, so one run names all that
+# are missing.
+.PHONY: tools-check
+
+tools-check:
+	@missing=0; \
+	for entry in SYNTHESIS=$(firstword $(SYNTHESIS)) LAYOUT=$(firstword $(LAYOUT)) \
+	             SIMULATOR=$(firstword $(SIMULATOR)) EQUIVALENCE=$(firstword $(EQUIVALENCE)); do \
+	    name=$${entry%%=*}; tool=$${entry#*=}; \
+	    if [ -z "$$tool" ]; then \
+	        echo "missing tool: $$name is empty"; missing=1; \
+	    elif ! command -v "$$tool" > /dev/null; then \
+	        echo "missing tool: $$tool ($$name)"; missing=1; \
+	    fi; \
+	done; \
+	test $$missing -eq 0 && echo "tools-check: $(firstword $(SYNTHESIS)) $(firstword $(LAYOUT)) $(firstword $(SIMULATOR)) $(firstword $(EQUIVALENCE)) found"
 
 # ------------------------------------------------------------------------------
 # Recipes
