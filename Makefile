@@ -76,8 +76,8 @@ $(BENCH_DIR)/%.log: $(BENCH_DIR)/files.f FORCE
 # Layout picture of the README, drawn from the final layout
 # ------------------------------------------------------------------------------
 
-doc/layout.png: $(FLOW_DIR)/final.png
-	convert $< -resize 640x $@
+doc/layout.png: $(FLOW_DIR)/overview.png
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Protocol models

@@ -18,7 +18,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place flow-ci check-floorplan-case check-constraints-cases equivalence-ci flow-picture flow-congestion FORCE
-.PHONY: stitch cts route eco eco2 final gds views layout-picture signoff signoff-quick
+.PHONY: stitch cts route eco eco2 final gds views layout-picture layout-overview signoff signoff-quick
 
 # ------------------------------------------------------------------------------
 # Content of the inputs
@@ -217,10 +217,19 @@ views: $(VIEW_FILES)
 
 layout-picture: $(FLOW_DIR)/final.png
 
+layout-overview: $(FLOW_DIR)/overview.png
+
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final/final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/final/final.def PICTURE_PNG=$@ PICTURE_LAYERS="M5 M6 M7" PICTURE_RESOLUTION=0.5 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+# Overview of the final layout without routing: SRAMs coloured by unit, the
+# monitor keep-out, the pins and the standard cells by density, with a legend
+$(FLOW_DIR)/overview.png: $(FLOW_DIR)/final/final.odb flow/overview.py
+	python3 flow/overview.py --def $(FLOW_DIR)/final/final.def --lef $(GDS_LEFS) --width 640 --out $@ \
+	    > $(FLOW_DIR)/overview.log 2>&1 || { tail -20 $(FLOW_DIR)/overview.log; exit 1; }
+	cat $(FLOW_DIR)/overview.log
 
 # ------------------------------------------------------------------------------
 # Sign-off
