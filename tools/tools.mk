@@ -23,10 +23,11 @@ define run_synthesis
 	grep -E 'FLOW-040|ERROR' $(FLOW_DIR)/synth/synth.log || true
 endef
 
-# One layout stage, flow/$(1).tcl, into $(FLOW_DIR)/$(1); log in $(1).log.
+# One layout stage, $(1), into $(FLOW_DIR)/$(1) by the script $(2), which is
+# flow/$(1).tcl when not given; log in $(1).log.
 define run_stage
 	mkdir -p $(FLOW_DIR)/$(1)
-	$(LAYOUT) -exit flow/$(1).tcl > $(FLOW_DIR)/$(1)/$(1).log 2>&1 \
+	$(LAYOUT) -exit $(or $(2),flow/$(1).tcl) > $(FLOW_DIR)/$(1)/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/$(1)/$(1).log; exit 1; }
 endef
 
