@@ -48,28 +48,33 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth/inputs.sha
 # ------------------------------------------------------------------------------
 
 # Each stage reads the database of the one before and writes its own .odb and
-# .def under $(FLOW_DIR)/<stage>.
+# .def under $(FLOW_DIR)/<stage>. The rules stage runs the rule script through
+# a stage script of its own, so that the rule script needs no settings.
 LAYOUT_STAGES = floorplan pdn rules pins scan place stitch cts route eco eco2 final
-TIMED_INPUTS   = flow/rules.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
+RULE_SCRIPTS   = flow/rules.tcl flow/padded_cells.tcl
+TIMED_INPUTS   = $(RULE_SCRIPTS) flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 floorplan_from = $(FLOW_DIR)/synth/synth.v
 pdn_from       = $(FLOW_DIR)/floorplan/floorplan.odb
-rules_from     = $(FLOW_DIR)/pdn/pdn.odb
-pins_from      = $(FLOW_DIR)/rules/rules.odb flow/rules.tcl
+rules_from     = $(FLOW_DIR)/pdn/pdn.odb $(RULE_SCRIPTS)
+pins_from      = $(FLOW_DIR)/rules/rules.odb $(RULE_SCRIPTS)
 scan_from      = $(FLOW_DIR)/pins/pins.odb
-place_from     = $(FLOW_DIR)/scan/scan.odb flow/rules.tcl $(SDC_FUNC) $(SDC_COMMON)
-stitch_from    = $(FLOW_DIR)/place/place.odb flow/rules.tcl
+place_from     = $(FLOW_DIR)/scan/scan.odb $(RULE_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON)
+stitch_from    = $(FLOW_DIR)/place/place.odb $(RULE_SCRIPTS)
 cts_from       = $(FLOW_DIR)/stitch/stitch.odb $(TIMED_INPUTS)
 route_from     = $(FLOW_DIR)/cts/cts.odb $(TIMED_INPUTS)
 eco_from       = $(FLOW_DIR)/route/route.odb $(TIMED_INPUTS)
 eco2_from      = $(FLOW_DIR)/eco/eco.odb flow/eco.tcl $(TIMED_INPUTS)
 final_from     = $(FLOW_DIR)/eco2/eco2.odb
+rules_script   = flow/rules_stage.tcl
 
 define layout_stage
+$(1)_script ?= flow/$(1).tcl
+
 $(FLOW_DIR)/$(1)/inputs.sha: $$(filter $(FLOW_DIR)/%,$$($(1)_from)) FORCE
-	@$$(call content_digest,flow/$(1).tcl $(STAGE_SCRIPTS) $$($(1)_from))
+	@$$(call content_digest,$$($(1)_script) $(STAGE_SCRIPTS) $$($(1)_from))
 
 $(FLOW_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/$(1)/inputs.sha
-	$$(call run_stage,$(1))
+	$$(call run_stage,$(1),$$($(1)_script))
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 

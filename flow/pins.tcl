@@ -37,14 +37,14 @@ proc ports {args} {
 
 # Free tracks of a layer between two coordinates in um; M7 loses its reserved tracks
 proc free_tracks {layer_name low high} {
-    global block tech dbu reserved_layer reserved_x
+    global block tech dbu reserved_layer reserved_tracks
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set coordinates [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
     set found {}
     foreach c $coordinates {
         if {$c < $low * $dbu || $c > $high * $dbu} continue
-        if {$layer_name eq $reserved_layer && $c in $reserved_x} continue
+        if {$layer_name eq $reserved_layer && $c in $reserved_tracks} continue
         lappend found $c
     }
     return $found
