@@ -43,6 +43,7 @@ expect() {
 }
 
 cases=tests/cases
+settings=scripts/check_settings.tcl
 
 # ------------------------------------------------------------------------------
 # Threshold voltages
@@ -61,17 +62,24 @@ expect manufacturability_violations 1 \
     '^manufacturability: FAIL clock trunk below M5: 1 segments' \
     '^manufacturability: FAIL padding: 4 of 6 ' \
     '^manufacturability: FAIL reserved M7 tracks: 1 wires and 1 via landings of 2 nets' -- \
-    env CHECK_DB=$cases/manufacturability_violations.def openroad -exit scripts/manufacturability.tcl
+    env CHECK_DB=$cases/manufacturability_violations.def CHECK_SETTINGS=$settings \
+    openroad -exit scripts/manufacturability.tcl
 expect manufacturability_unrouted 1 \
     '^manufacturability: FAIL clock trunk below M5: not routed' \
     '^manufacturability: PASS padding' \
     '^manufacturability: FAIL reserved M7 tracks: not routed' -- \
-    env CHECK_DB=$cases/manufacturability_unrouted.def openroad -exit scripts/manufacturability.tcl
+    env CHECK_DB=$cases/manufacturability_unrouted.def CHECK_SETTINGS=$settings \
+    openroad -exit scripts/manufacturability.tcl
 expect manufacturability_clean 0 \
     '^manufacturability: PASS clock trunk below M5' \
     '^manufacturability: PASS padding' \
     '^manufacturability: PASS reserved M7 tracks' -- \
-    env CHECK_DB=$cases/manufacturability_clean.def openroad -exit scripts/manufacturability.tcl
+    env CHECK_DB=$cases/manufacturability_clean.def CHECK_SETTINGS=$settings \
+    openroad -exit scripts/manufacturability.tcl
+expect manufacturability_missing_layer 1 \
+    '^manufacturability: FAIL reserved M10 tracks: cannot run, the technology has no routing layer M10' -- \
+    env CHECK_DB=$cases/manufacturability_clean.def CHECK_SETTINGS=$settings RESERVED_LAYER=M10 \
+    openroad -exit scripts/manufacturability.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -45,8 +45,9 @@ reset-x-netlist:
 vt-share:
 	$(call run_layout_check,CHECK_DB=$(CHECK_DB),scripts/vt_share.tcl,$(CHECKS_DIR)/vt_share.log,vt_share)
 
+# The counts take this block's views and rule values from the layout settings.
 manufacturability:
-	$(call run_layout_check,CHECK_DB=$(CHECK_DB),scripts/manufacturability.tcl,$(CHECKS_DIR)/manufacturability.log,manufacturability)
+	$(call run_layout_check,CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=scripts/check_settings.tcl,scripts/manufacturability.tcl,$(CHECKS_DIR)/manufacturability.log,manufacturability)
 
 # One session for each corner. Every corner runs before the target fails.
 clock-skew:

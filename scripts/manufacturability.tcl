@@ -2,28 +2,72 @@
 # manufacturability.tcl : the three manufacturability counts of a layout
 # ==============================================================================
 
-# openroad -exit scripts/manufacturability.tcl, with CHECK_DB naming a DEF (or
-# an ODB that OpenROAD wrote). Exits 1 on a miss, an unrouted layout included,
-# and 2 when it cannot run.
+# openroad -exit scripts/manufacturability.tcl, with CHECK_DB naming a routed
+# DEF (or an ODB that OpenROAD wrote). Exits 1 on a miss, an unrouted layout
+# included, and 2 when it cannot run.
 
 if {[catch {
-    foreach name {CHECK_DB FLOW_DIR PLATFORM_DIR SDC_FUNC} {
-        if {![info exists ::env($name)]} { error "$name is not set" }
+    if {[info exists ::env(CHECK_SETTINGS)]} {
+        source $::env(CHECK_SETTINGS)
     }
-    if {![file isfile $::env(CHECK_DB)]} { error "$::env(CHECK_DB) is missing" }
-    source [file join [file dirname [info script]] .. flow settings.tcl]
-    if {[file extension $::env(CHECK_DB)] eq ".odb"} {
-        read_db $::env(CHECK_DB)
+
+    # The environment comes first, then a variable of the settings file, then
+    # the rule's own value.
+    foreach {name value} {
+        check_lefs      {}
+        check_libs      {}
+        reserved_layer  M7
+        reserved_period 4
+        reserved_first  0
+        padding_sites   1
+        padded_classes  {scan_flop full_adder and_or_invert}
+        scan_pins       {SI SE}
+        clock_layers    M5-M7
+        pin_access_um   0.5
+    } {
+        if {[info exists ::env([string toupper $name])]} {
+            set $name $::env([string toupper $name])
+        } elseif {![info exists $name]} {
+            set $name $value
+        }
+    }
+
+    if {![info exists ::env(CHECK_DB)]} { error "CHECK_DB is not set" }
+    set check_db $::env(CHECK_DB)
+    if {![file isfile $check_db]} { error "$check_db is missing" }
+    if {[llength $check_libs] == 0} { error "CHECK_LIBS names no Liberty file" }
+    foreach {name lowest} {reserved_period 1 reserved_first 0 padding_sites 0} {
+        if {![string is integer -strict [set $name]] || [set $name] < $lowest} {
+            error "$name must be a whole number of $lowest or more, not [set $name]"
+        }
+    }
+    if {![string is double -strict $pin_access_um] || $pin_access_um < 0} {
+        error "pin_access_um must be a length of 0 or more, not $pin_access_um"
+    }
+
+    if {[file extension $check_db] eq ".odb"} {
+        read_db $check_db
     } else {
-        read_lef $tech_lef
-        foreach lef [concat $cell_lefs $macro_lefs] {
+        if {[llength $check_lefs] == 0} { error "CHECK_LEFS names no LEF file for the DEF" }
+        foreach lef $check_lefs {
             read_lef $lef
         }
-        read_def $::env(CHECK_DB)
+        read_def $check_db
+    }
+    foreach lib $check_libs {
+        read_liberty $lib
     }
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set dbu   [$block getDbUnitsPerMicron]
+
+    if {![regexp {^([^-\s]+)-([^-\s]+)$} $clock_layers -> lowest_clock_layer]} {
+        error "clock_layers $clock_layers is not of the form LOW-HIGH"
+    }
+    set layer [$tech findLayer $lowest_clock_layer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        error "the technology has no routing layer $lowest_clock_layer"
+    }
 } message]} {
     puts "manufacturability: FAIL cannot run: $message"
     exit 2
@@ -78,41 +122,62 @@ set routed [expr {$connected_nets > 0 && $unrouted_nets == 0}]
 set not_routed "not routed ($unrouted_nets of $connected_nets connected nets have no wire)"
 
 # ------------------------------------------------------------------------------
-# Clock trunk wire below M5
+# Clock trunk wire below the clock layers
 # ------------------------------------------------------------------------------
 
 # The clock network is traced from the input ports through buffers,
 # inverters and clock gates. A port is a clock port when the trace reaches a
 # register or SRAM clock pin. A trunk net is any net of the network that
 # feeds a clock buffer, inverter or gate, so only the leaf nets that feed
-# registers and SRAMs alone may use the lower layers.
+# registers and SRAMs alone may use the lower layers. The roles come from the
+# Liberty views. A clock gate has one clock input that clocks no register.
 proc master_role {master} {
     set inputs  {}
     set outputs {}
-    set clock_inputs {}
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         switch [$mterm getIoType] {
-            INPUT  { lappend inputs [$mterm getName]
-                     if {[$mterm getSigType] eq "CLOCK"} { lappend clock_inputs [$mterm getName] } }
+            INPUT  { lappend inputs [$mterm getName] }
             OUTPUT { lappend outputs [$mterm getName] }
         }
     }
-    set name [$master getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $name] && [llength $inputs] == 1 && [llength $outputs] == 1} {
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell eq "" || [llength $outputs] != 1} {
+        return [list other {} {}]
+    }
+    if {([get_property $cell is_buffer] || [get_property $cell is_inverter]) && [llength $inputs] == 1} {
         return [list buffer [lindex $inputs 0] [lindex $outputs 0]]
     }
-    if {[llength $clock_inputs] == 1 && "GCLK" in $outputs} {
-        return [list gate [lindex $clock_inputs 0] GCLK]
+    set clock_inputs {}
+    foreach input $inputs {
+        set port [$cell find_liberty_port $input]
+        if {$port eq "NULL"} continue
+        if {[get_property $port is_register_clock]} {
+            return [list other {} {}]
+        }
+        if {[get_property $port is_clock]} {
+            lappend clock_inputs $input
+        }
+    }
+    if {[llength $clock_inputs] == 1} {
+        return [list gate [lindex $clock_inputs 0] [lindex $outputs 0]]
     }
     return [list other {} {}]
 }
 
-# The SRAMs' LEF gives their clock pin no CLOCK use, so it is found by name.
+# A pin with CLOCK use in the LEF, or one that clocks a register in the
+# Liberty view, as the SRAMs' clock pins do
 proc clock_sink {iterm} {
+    global sink_pin
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] eq "CLOCK"} { return 1 }
-    expr {[[[$iterm getInst] getMaster] isBlock] && [string tolower [$mterm getName]] eq "clk"}
+    set key   [[$mterm getMaster] getName]/[$mterm getName]
+    if {![info exists sink_pin($key)]} {
+        set cell [lindex [get_lib_cells -quiet */[[$mterm getMaster] getName]] 0]
+        set port [expr {$cell eq "" ? "NULL" : [$cell find_liberty_port [$mterm getName]]}]
+        set sink_pin($key) [expr {[$mterm getSigType] eq "CLOCK"
+                                  || ($port ne "NULL" && [get_property $port is_register_clock])}]
+    }
+    return $sink_pin($key)
 }
 
 array set role {}
@@ -166,21 +231,20 @@ foreach net_name [array names clock_net_port] {
     }
 }
 
-# A segment below M5 is pin access when it lies wholly within 0.5 um of a pin
-# of its own net. That covers the via stack and the short jogs that the router
-# makes to reach an access point on M1. Any other segment below M5 counts as
-# trunk wire, with its full length.
-set stub_um        0.5
-set stub           [expr {round($stub_um * $dbu)}]
-set lowest_trunk   [[$tech findLayer M5] getRoutingLevel]
+# A segment below the lowest clock layer is pin access when it lies wholly
+# within pin_access_um of a pin of its own net. That covers the via stack and
+# the short jogs that the router makes to reach an access point on M1. Any
+# other segment below that layer counts as trunk wire, with its full length.
+set stub           [expr {round($pin_access_um * $dbu)}]
+set lowest_trunk   [[$tech findLayer $lowest_clock_layer] getRoutingLevel]
 set trunk_segments 0
 set trunk_length   0
 set trunk_offenders {}
 
 if {[llength $clock_ports] == 0} {
-    result 0 "clock trunk below M5: cannot run, no input port reaches a register clock pin"
+    result 0 "clock trunk below $lowest_clock_layer: cannot run, no input port reaches a register clock pin"
 } elseif {!$routed} {
-    result 0 "clock trunk below M5: $not_routed, [llength $trunk_nets] trunk nets of [join [lsort $clock_ports] {, }]"
+    result 0 "clock trunk below $lowest_clock_layer: $not_routed, [llength $trunk_nets] trunk nets of [join [lsort $clock_ports] {, }]"
 } else {
     foreach net $trunk_nets {
         set pin_boxes {}
@@ -219,8 +283,9 @@ if {[llength $clock_ports] == 0} {
             }
         }
     }
-    result [expr {$trunk_segments == 0}] [format "clock trunk below M5: %d segments, %s um on %d trunk nets of %s (pin access %.1f um)" \
-        $trunk_segments [um $trunk_length] [llength $trunk_nets] [join [lsort $clock_ports] ", "] $stub_um]
+    result [expr {$trunk_segments == 0}] [format "clock trunk below %s: %d segments, %s um on %d trunk nets of %s (pin access %s um)" \
+        $lowest_clock_layer $trunk_segments [um $trunk_length] [llength $trunk_nets] [join [lsort $clock_ports] ", "] \
+        [format %.1f $pin_access_um]]
     foreach line $trunk_offenders { detail $line }
 }
 
@@ -228,15 +293,22 @@ if {[llength $clock_ports] == 0} {
 # Padding
 # ------------------------------------------------------------------------------
 
-# Padded cells are scan flops (SDF), full adders (FA) and AOI or OAI cells
-# with four inputs. Their neighbours are every placed instance but fill and
-# decap cells (LEF class CORE SPACER), which take free space after
-# placement. Taps and macros count.
+# The padded cells are found by function as the rule script finds them. Their
+# neighbours are every placed instance but fill and decap cells (LEF class
+# CORE SPACER), which take free space after placement. Taps and macros count.
+source [file join [file dirname [info script]] .. flow padded_cells.tcl]
 set rows [$block getRows]
 if {[llength $rows] == 0} {
     result 0 "padding: cannot run, the layout has no rows"
+} elseif {[catch {padded_cells::find $padded_classes $scan_pins} class_masters]} {
+    result 0 "padding: cannot run, $class_masters"
 } else {
+    array set padded_master {}
+    foreach name [concat {*}[dict values $class_masters]] {
+        set padded_master($name) 1
+    }
     set site_width [[[lindex $rows 0] getSite] getWidth]
+    set clearance  [expr {$padding_sites * $site_width}]
     set bin        [expr {10 * $dbu}]
     array set bins {}
     set padded {}
@@ -250,18 +322,8 @@ if {[llength $rows] == 0} {
                 lappend bins($i,$j) $inst
             }
         }
-        set name [$master getName]
-        if {![$master isCore]} continue
-        if {[regexp {^(SDF|FA)} $name]} {
+        if {[$master isCore] && [info exists padded_master([$master getName])]} {
             lappend padded $inst
-        } elseif {[regexp {^(AOI|OAI)} $name] && [lindex $role($name) 0] eq "other"} {
-            set inputs 0
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
-            }
-            if {$inputs == 4} {
-                lappend padded $inst
-            }
         }
     }
 
@@ -269,8 +331,8 @@ if {[llength $rows] == 0} {
     set crowded_examples {}
     foreach inst $padded {
         set box [$inst getBBox]
-        set x1 [expr {[$box xMin] - $site_width}]
-        set x2 [expr {[$box xMax] + $site_width}]
+        set x1 [expr {[$box xMin] - $clearance}]
+        set x2 [expr {[$box xMax] + $clearance}]
         set y1 [$box yMin]
         set y2 [$box yMax]
         set neighbours {}
@@ -294,43 +356,58 @@ if {[llength $rows] == 0} {
             }
         }
     }
-    result [expr {$crowded == 0}] [format "padding: %d of %d padded cells without one site (%s um) free on each side" \
-        $crowded [llength $padded] [um $site_width]]
+    set sites [expr {$padding_sites == 1 ? "one site" : "$padding_sites sites"}]
+    result [expr {$crowded == 0}] [format "padding: %d of %d padded cells without %s (%s um) free on each side" \
+        $crowded [llength $padded] $sites [um $clearance]]
     foreach line $crowded_examples { detail $line }
 }
 
 # ------------------------------------------------------------------------------
-# Reserved M7 tracks
+# Reserved tracks
 # ------------------------------------------------------------------------------
 
-# Every fourth track of the database's M7 grid, counted from the west edge,
-# is reserved. A wire or via landing that covers any part of a reserved
-# track's wire width is counted.
-set reserved_layer      M7
-set reserved_period     4
+# Every reserved_period-th track of the layer's grid in the database, from
+# track reserved_first counted from the west (or south) edge, is reserved. A
+# wire or via landing that covers any part of a reserved track's wire width
+# is counted.
 set reserved_tech_layer [$tech findLayer $reserved_layer]
-set track_grid [$block findTrackGrid $reserved_tech_layer]
-if {$track_grid eq "NULL" || [llength [$track_grid getGridX]] == 0} {
-    result 0 "reserved $reserved_layer tracks: cannot run, the layout has no $reserved_layer track grid"
+set track_grid "NULL"
+set tracks {}
+if {$reserved_tech_layer ne "NULL" && [$reserved_tech_layer getType] eq "ROUTING"} {
+    set vertical   [expr {[$reserved_tech_layer getDirection] ne "HORIZONTAL"}]
+    set track_grid [$block findTrackGrid $reserved_tech_layer]
+}
+if {$track_grid ne "NULL"} {
+    set tracks [lsort -integer -unique [expr {$vertical ? [$track_grid getGridX] : [$track_grid getGridY]}]]
+}
+if {$reserved_tech_layer eq "NULL" || [$reserved_tech_layer getType] ne "ROUTING"} {
+    result 0 "reserved $reserved_layer tracks: cannot run, the technology has no routing layer $reserved_layer"
+} elseif {[llength $tracks] <= $reserved_first} {
+    result 0 "reserved $reserved_layer tracks: cannot run, the layout has [llength $tracks] $reserved_layer tracks"
 } elseif {!$routed} {
     result 0 "reserved $reserved_layer tracks: $not_routed"
 } else {
-    set reserved_x {}
+    set reserved_tracks {}
     set index 0
-    foreach x [lsort -integer [$track_grid getGridX]] {
-        if {$index % $reserved_period == 0} {
-            lappend reserved_x $x
+    foreach track $tracks {
+        if {$index >= $reserved_first && ($index - $reserved_first) % $reserved_period == 0} {
+            lappend reserved_tracks $track
         }
         incr index
     }
     set half_width [expr {[$reserved_tech_layer getWidth] / 2}]
 
-    # First reserved track right of x_min - half_width, then its overlap
-    proc on_reserved_track {x_min x_max} {
-        global reserved_x half_width
-        set below [lsearch -sorted -integer -bisect $reserved_x [expr {$x_min - $half_width}]]
-        set track [lindex $reserved_x [expr {$below + 1}]]
-        expr {$track ne "" && $track - $half_width < $x_max}
+    # First reserved track above low - half_width, then its overlap
+    proc on_reserved_track {low high} {
+        global reserved_tracks half_width
+        set below [lsearch -sorted -integer -bisect $reserved_tracks [expr {$low - $half_width}]]
+        set track [lindex $reserved_tracks [expr {$below + 1}]]
+        expr {$track ne "" && $track - $half_width < $high}
+    }
+
+    proc span {box} {
+        global vertical
+        expr {$vertical ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}
     }
 
     set reserved_wires 0
@@ -347,21 +424,23 @@ if {$track_grid eq "NULL" || [llength [$track_grid getGridX]] == 0} {
                     # Vias that the router generates are block vias, not tech vias.
                     set via [$shape getTechVia]
                     if {$via eq "NULL"} { set via [$shape getVia] }
-                    set x [[$path_shape cget -point] getX]
+                    set point  [$path_shape cget -point]
+                    set offset [expr {$vertical ? [$point getX] : [$point getY]}]
                     foreach box [$via getBoxes] {
                         if {[$box getTechLayer] ne $reserved_tech_layer} continue
-                        if {[on_reserved_track [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]} {
+                        lassign [span $box] low high
+                        if {[on_reserved_track [expr {$offset + $low}] [expr {$offset + $high}]]} {
                             incr reserved_vias
                             lappend reserved_nets [$net getName]
                             if {[llength $reserved_examples] < 5} {
-                                lappend reserved_examples "[$net getName]: via [$via getName] at ([um $x], [um [[$path_shape cget -point] getY]])"
+                                lappend reserved_examples "[$net getName]: via [$via getName] at ([um [$point getX]], [um [$point getY]])"
                             }
                         }
                     }
                     continue
                 }
                 if {[$shape getTechLayer] ne $reserved_tech_layer} continue
-                if {[on_reserved_track [$shape xMin] [$shape xMax]]} {
+                if {[on_reserved_track {*}[span $shape]]} {
                     incr reserved_wires
                     lappend reserved_nets [$net getName]
                     if {[llength $reserved_examples] < 5} {
@@ -372,10 +451,11 @@ if {$track_grid eq "NULL" || [llength [$track_grid getGridX]] == 0} {
         }
     }
     set offending_nets [llength [lsort -unique $reserved_nets]]
+    set from [expr {$reserved_first == 0 ? "" : " from track $reserved_first"}]
     result [expr {$reserved_wires + $reserved_vias == 0}] [format \
-        "reserved %s tracks: %d wires and %d via landings of %d nets on %d reserved tracks (every %d of %d)" \
-        $reserved_layer $reserved_wires $reserved_vias $offending_nets [llength $reserved_x] $reserved_period \
-        [llength [$track_grid getGridX]]]
+        "reserved %s tracks: %d wires and %d via landings of %d nets on %d reserved tracks (every %d%s of %d)" \
+        $reserved_layer $reserved_wires $reserved_vias $offending_nets [llength $reserved_tracks] $reserved_period \
+        $from [llength $tracks]]
     foreach line $reserved_examples { detail $line }
 }
 
