@@ -82,6 +82,20 @@ expect manufacturability_missing_layer 1 \
     openroad -exit scripts/manufacturability.tcl
 
 # ------------------------------------------------------------------------------
+# Rule script
+# ------------------------------------------------------------------------------
+
+# A rule that cannot be applied stops the script before it changes the block.
+expect rules_applied 0 '^Rules: 78 M7 tracks reserved' '^rules_case: 78 blockages' -- \
+    env RULES_CASE=applied openroad -exit $cases/rules_case.tcl
+expect rules_missing_layer 1 \
+    '^rules_case: rules: the technology has no routing layer M10 ' '^rules_case: 0 blockages' -- \
+    env RULES_CASE=missing_layer openroad -exit $cases/rules_case.tcl
+expect rules_no_full_adder 1 \
+    '^rules_case: rules: no cell of class full_adder ' '^rules_case: 0 blockages' -- \
+    env RULES_CASE=no_full_adder openroad -exit $cases/rules_case.tcl
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
