@@ -665,9 +665,9 @@ settings on the installed kit, so the kit's own decks still hold. They are:
 - Every fourth M7 track is a routing blockage from the south edge to the north
   edge, reserved for chip routing over the block.
 - Scan flops, full adders and four-input AOI and OAI cells get one site of
-  padding on each side. The cells are found by a query of their pins (SI and
-  SE inputs, inputs A, B and CI with two outputs, or an AOI or OAI name with
-  four inputs).
+  padding on each side. The cells are found by their Liberty views (a
+  register with scan pins, two outputs that are the majority and parity of
+  three inputs, or a four-input AOI or OAI function).
 - Clock nets above the leaf level route on M5 to M7, pins aside.
 
 Signals route on M1 to M7. Three counts must read zero on the routed database:
