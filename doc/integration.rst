@@ -174,6 +174,135 @@ pins, so the limit is shared between the levels. The block's grid is planned
 for at most 2%, which leaves 1% to the top. Once the block is signed off, the
 top's share is 3% less the block's signed-off figure.
 
+7.1 Manufacturability Scripts
+-----------------------------
+
+The yield team's rules are applied by ``flow/rules.tcl`` and counted on a
+routed layout by ``scripts/manufacturability.tcl``. Neither script reads this
+block's settings or folders, so both can be run on another block's database.
+The cells that get padding are found by ``flow/padded_cells.tcl``, which both
+scripts source from the ``flow`` folder, so the rule and its count always
+cover the same cells.
+
+The rule script is sourced in OpenROAD or in the layout tool with the block
+already loaded: the technology and cell LEF, the Liberty files of the cells
+and the block's DEF or database. Each parameter is a Tcl variable, and a
+variable that the caller has not set takes the yield team's value. The
+parameters are listed in the following table.
+
+================  ======================================  ========================================
+Variable          Default                                 Meaning
+================  ======================================  ========================================
+reserved_layer    M7                                      routing layer of the reserved tracks
+reserved_period   4                                       one track in this many is reserved
+reserved_first    0                                       index of the first reserved track,
+                                                          counted from the west edge (the south
+                                                          edge on a horizontal layer)
+padding_sites     1                                       sites kept free on each side of a padded
+                                                          cell
+padded_classes    scan_flop full_adder and_or_invert      classes that get padding
+scan_pins         SI SE                                   scan pins of a register, used when the
+                                                          Liberty file has no test cell
+clock_layers      M5-M7                                   layers of the clock nets
+signal_layers     M2-M7                                   layers of the signal nets
+================  ======================================  ========================================
+
+The classes are found from each cell's Liberty view, not from its name. A
+scan flop is a register whose test cell marks a scan input and a scan enable,
+or, where the library has no test cells, a register with every pin of
+scan_pins. A full adder has three inputs and two outputs, one of them the
+majority and the other the parity of the inputs, each in either polarity. An
+and_or_invert cell has four inputs and one output whose function is an AOI or
+OAI of two or more input groups, one of which has at least two inputs. NAND4,
+NOR4 and three-level cells such as A2O1A1I are therefore not padded.
+
+The script makes every check before it changes the block, and a rule that
+cannot be applied raises a Tcl error whose message begins with ``rules:`` and
+leaves the block as it was. The checks are as follows:
+
+- The reserved layer is a routing layer of the technology, and its track grid
+  gives at least one reserved track.
+- No supply shape on the reserved layer touches a reserved track.
+- Blockages already on the reserved layer from edge to edge lie exactly on
+  the reserved tracks. The script then leaves them as they are, so it can be
+  sourced again by every later stage.
+- A Liberty view is loaded and every class of padded_classes has at least one
+  cell.
+- Both layer ranges name routing layers from low to high, and every routing
+  layer from M1 to the top of either range has a track grid, which the
+  router's layer settings need.
+- At least one net reaches a clock pin.
+
+It then blocks each reserved track from edge to edge as wide as one wire,
+sets the padding and sets the routing layers. On run 12's placed database it
+printed the following lines.
+
+.. code-block:: text
+
+   Rules: 1606 M7 tracks already reserved
+   Rules: padding of one site on 66 masters (scan_flop 24, full_adder 3, and_or_invert 39)
+   Rules: signal nets on M2-M7, clock nets on M5-M7
+
+A block from another flow can be given its own values as in the following
+example, where the reserved tracks are moved to M6.
+
+.. code-block:: tcl
+
+   read_lef tech.lef
+   read_lef cells.lef
+   read_liberty cells.lib
+   read_def block.def
+   set reserved_layer M6
+   source flow/rules.tcl
+
+In this flow the values come from ``flow/settings.tcl``. The rules stage runs
+``flow/rules_stage.tcl`` on the power grid's database, and the later stages
+source the rule script after loading their own database.
+
+The count script runs alone in OpenROAD and reads its inputs from the
+environment, as listed in the following table. A database written by the
+layout tool cannot be read by OpenROAD, so its DEF must be given instead.
+
+==============  ==============================================================
+Variable        Content
+==============  ==============================================================
+CHECK_DB        routed layout, a DEF or a database that OpenROAD wrote
+CHECK_LEFS      technology LEF first, then the cell and macro LEF files, for a
+                DEF
+CHECK_LIBS      Liberty files of the cells and macros
+CHECK_SETTINGS  optional Tcl file, sourced first, that may set check_lefs,
+                check_libs and the rule parameters as Tcl variables
+==============  ==============================================================
+
+The rule parameters are those of the rule script except signal_layers, with
+the same defaults, and pin_access_um (0.5) in addition. Each is also taken
+from the environment under its name in capitals (for example
+RESERVED_LAYER), which overrides the settings file. A clock trunk segment
+below the lowest clock layer is pin access when it lies wholly within
+pin_access_um of a pin of its own net. The command is as follows.
+
+.. code-block:: text
+
+   CHECK_DB=block.def CHECK_LEFS="tech.lef cells.lef" CHECK_LIBS="cells.lib" \
+       openroad -exit scripts/manufacturability.tcl
+
+The script prints one result line for each count, and below a failed count up
+to five of its offenders. It exits with 0 when every count is zero, with 1
+when a count is not zero or the layout is not routed, and with 2 when it
+cannot run. Run 12's final layout gave the following lines with this block's
+values, in about two minutes.
+
+.. code-block:: text
+
+   manufacturability: FAIL clock trunk below M5: 138 segments, 121.917 um on 416 trunk nets of core_clk, walker_clk (pin access 0.5 um)
+   manufacturability: PASS padding: 0 of 10878 padded cells without one site (0.054 um) free on each side
+   manufacturability: PASS reserved M7 tracks: 0 wires and 0 via landings of 0 nets on 1606 reserved tracks (every 4 of 6421)
+
+For this block, ``make manufacturability CHECK_DB=FILE`` gives the script
+``scripts/check_settings.tcl``, which takes the LEF files, the slow Liberty
+files and the rule values from the layout settings. ``make check-cases`` runs
+both scripts on the bad inputs in ``tests/cases``.
+
 8. Hand-off Views
 =================
 
