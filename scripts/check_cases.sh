@@ -43,6 +43,7 @@ expect() {
 }
 
 cases=tests/cases
+settings=scripts/check_settings.tcl
 
 # ------------------------------------------------------------------------------
 # Threshold voltages
@@ -61,17 +62,38 @@ expect manufacturability_violations 1 \
     '^manufacturability: FAIL clock trunk below M5: 1 segments' \
     '^manufacturability: FAIL padding: 4 of 6 ' \
     '^manufacturability: FAIL reserved M7 tracks: 1 wires and 1 via landings of 2 nets' -- \
-    env CHECK_DB=$cases/manufacturability_violations.def openroad -exit scripts/manufacturability.tcl
+    env CHECK_DB=$cases/manufacturability_violations.def CHECK_SETTINGS=$settings \
+    openroad -exit scripts/manufacturability.tcl
 expect manufacturability_unrouted 1 \
     '^manufacturability: FAIL clock trunk below M5: not routed' \
     '^manufacturability: PASS padding' \
     '^manufacturability: FAIL reserved M7 tracks: not routed' -- \
-    env CHECK_DB=$cases/manufacturability_unrouted.def openroad -exit scripts/manufacturability.tcl
+    env CHECK_DB=$cases/manufacturability_unrouted.def CHECK_SETTINGS=$settings \
+    openroad -exit scripts/manufacturability.tcl
 expect manufacturability_clean 0 \
     '^manufacturability: PASS clock trunk below M5' \
     '^manufacturability: PASS padding' \
     '^manufacturability: PASS reserved M7 tracks' -- \
-    env CHECK_DB=$cases/manufacturability_clean.def openroad -exit scripts/manufacturability.tcl
+    env CHECK_DB=$cases/manufacturability_clean.def CHECK_SETTINGS=$settings \
+    openroad -exit scripts/manufacturability.tcl
+expect manufacturability_missing_layer 1 \
+    '^manufacturability: FAIL reserved M10 tracks: cannot run, the technology has no routing layer M10' -- \
+    env CHECK_DB=$cases/manufacturability_clean.def CHECK_SETTINGS=$settings RESERVED_LAYER=M10 \
+    openroad -exit scripts/manufacturability.tcl
+
+# ------------------------------------------------------------------------------
+# Rule script
+# ------------------------------------------------------------------------------
+
+# A rule that cannot be applied stops the script before it changes the block.
+expect rules_applied 0 '^Rules: 78 M7 tracks reserved' '^rules_case: 78 blockages' -- \
+    env RULES_CASE=applied openroad -exit $cases/rules_case.tcl
+expect rules_missing_layer 1 \
+    '^rules_case: rules: the technology has no routing layer M10 ' '^rules_case: 0 blockages' -- \
+    env RULES_CASE=missing_layer openroad -exit $cases/rules_case.tcl
+expect rules_no_full_adder 1 \
+    '^rules_case: rules: no cell of class full_adder ' '^rules_case: 0 blockages' -- \
+    env RULES_CASE=no_full_adder openroad -exit $cases/rules_case.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
