@@ -35,6 +35,13 @@ the assertion and the release are taken on clock edges inside the block, and
 each pin reaches both clock domains, so both clocks must run while either
 reset is asserted.
 
+At power-up both pins must be asserted together, because only a reset of
+both pins at once returns the link reset token to 0 (section 5). The pins can
+be released in either order. The walker link stays in reset until both have
+been released, and then performs its handshake. The testbench lowers and
+releases the two pins at the same instant, so resets that overlap only in
+part have not been simulated.
+
 The PCIe controller and the port's fabric agent are reset with core_rst_n.
 This has the following consequences, on which the block relies:
 
@@ -111,7 +118,9 @@ token and waits for the LINK_RESET_ACK that carries the same token before any
 other message. The token advances at every link reset and survives a reset of
 either pin alone. It returns to 0 only when both resets are asserted together,
 as at power-up, when the IOMMU is reset too (Breccia-IBR Interface
-Specification, section 8.5). The IOMMU's side of the handshake is as follows:
+Specification, section 8.5). The token is 8 bits wide, so more than 255 link
+resets while one acknowledgement is still owed are not supported. The
+IOMMU's side of the handshake is as follows:
 
 - It answers every LINK_RESET once, in order, with a LINK_RESET_ACK carrying
   the LINK_RESET's token, including acknowledgements still owed when a later
@@ -123,7 +132,8 @@ Specification, section 8.5). The IOMMU's side of the handshake is as follows:
 
 The block discards every LINK_RESET_ACK with another token, whether the link
 is up or not, so an acknowledgement owed for an earlier LINK_RESET is never
-taken for the current one.
+taken for the current one. Every other message that arrives before the
+acknowledgement is discarded as well.
 
 An INV_ACK means that no read through the old translation is outstanding in
 the fabric or will be issued, so the IOMMU may reuse the page once it has the
@@ -134,22 +144,130 @@ while it cannot take more.
 6. Clocks and Test
 ==================
 
+6.1 Clocks
+----------
+
 core_clk enters at the middle of the south edge and walker_clk at the north
 edge beside the wlk\_ pins. The two clocks are asynchronous, and the block
-needs no phase relation between them. Each tree is built to the insertion
-delay of the Breccia-IBR Design Specification, section 9, against which the
-top balances the port's neighbours.
+needs no phase relation between them. Each tree is held within the insertion
+delay limit of the Breccia-IBR Design Specification, section 9, at every
+corner. The top balances the port's neighbours against the insertion delay
+measured on the block, which is given for run 12 in the following table.
+
+==========  ======  ==============  ==============  =============
+Clock       Corner  Mean insertion  Max insertion   Register skew
+==========  ======  ==============  ==============  =============
+core_clk    SS      274.8           315.8           74.1
+core_clk    TT      210.9           250.5           63.7
+core_clk    FF      177.9           217.4           59.3
+walker_clk  SS      142.5           145.3           6.8
+walker_clk  TT      106.3           109.0           4.9
+walker_clk  FF      87.6            90.3            5.4
+==========  ======  ==============  ==============  =============
+
+All figures are in ps and come from the skew script of run 12 on the flow's
+parasitics of the final layout. The mean and the maximum are taken over the
+registers. The SRAM clock pins are left out, because they are clocked ahead
+of the registers by design. The table will be restated from the release run.
+
+6.2 Port Timing
+---------------
+
+Every data port is timed against the clock of its interface, with the time
+outside the block budgeted as given in the following table. The delays count
+from the clock edge at the block's register nearest its mean clock arrival,
+so the budgets hold as given when the top clocks the neighbour's registers at
+that arrival. Sign-off takes this mean over the registers' clock pins, midway
+between early and late arrival, and it differs from the skew script's mean
+of section 6.1. In run 12 it was 257.3 ps at SS, 198.6 ps at TT and 168.2 ps
+at FF for core_clk, and 133.1, 99.6 and 82.1 ps for walker_clk (sign-off).
+
+===================================  ==========  =====  ===========  ============
+Interface                            Clock       Mode   Input delay  Output delay
+===================================  ==========  =====  ===========  ============
+west, pcie_hdr\_ and pcie_cpl\_       core_clk    func   500          450
+east, fab_req\_ and fab_rsp\_         core_clk    func   555          500
+north, wlk\_                         walker_clk  func   667          667
+south, scan_in[14:0] and scan_out    core_clk    func   444          444
+south, scan_in[15]                   walker_clk  func   667          --
+all of the above                     as above    shift  2000         2000
+===================================  ==========  =====  ===========  ============
+
+All figures are maximum delays in ps, and the minimum delays are 0 ps. The
+periods are 1111.1 ps for core_clk and 1666.7 ps for walker_clk in functional
+mode, and 10,000 ps for both in shift mode. The west, east and north budgets
+are the specification's. The scan ports are idle in functional mode and are
+given 40% of their clock's period. Every input is taken as driven by a
+BUFx4_ASAP7_75t_R and every output as loaded with 3 fF. The time that these
+budgets leave inside the block is derived in the Breccia-IBR Design
+Specification, section 10.1.
+
+In run 12 every port met its budget in both modes at SS, TT and FF
+(sign-off). The tightest hold path of the block starts at an input
+(wlk_rsp_data[25] at FF, +9.7 ps), so an input must not change before the
+clock edge at the block's mean arrival.
+
+core_rst_n and walker_rst_n are asynchronous and need no timing against
+either clock. Inside the block their paths to the clearing flops of the
+reset synchronizers are held to one core_clk period. scan_en and scan_mode
+are constant in each mode and are not timed.
+
+6.3 Scan
+--------
 
 In functional mode scan_en and scan_mode are held at 0. In shift mode both
 are 1, both clocks are driven by the tester at 10 ns, and scan_mode bypasses
 the reset synchronizers. The block has 16 scan chains on scan_in and scan_out.
 
+Chain i runs from scan_in[i] to scan_out[i], and the chains are balanced to
+within one flop. Chains 0 to 14 hold core_clk flops only. Chain 15 starts on
+the walker_clk flops and is filled up with the core_clk flops nearest to
+them. Where it passes from walker_clk to core_clk, a lockup latch
+(DLLx1_ASAP7_75t_R, instance scan_chain15_lockup_latch) clocked by walker_clk
+holds the value through the high phase of the clock, which gives the next
+core_clk flop half a shift cycle of margin against the skew between the two
+trees. scan_in[15] is
+therefore timed against walker_clk, and every scan_out against core_clk.
+The shift constraints take both clocks in phase.
+
+Every flop's QN drives the scan input of the next flop, so the shifted value
+is inverted at every flop. scan_out[i] is the last flop's QN through a
+buffer, and carries scan_in[i] inverted once for each flop of chain i. The
+flops of the four reset synchronizers are not on the chains, and no chain
+ends on a synchronizer's first stage. The layout writes the order of every
+chain into its chain list, from which the test patterns are made.
+
+The tester must hold both reset pins high while the chains shift. Sign-off
+times the func and shift modes only, and no capture mode is constrained.
+
+The scan figures of run 12 are given in the following table.
+
+=============================  ===========================================
+Figure                         Run 12
+=============================  ===========================================
+scan flops                     10,234, of which 560 on walker_clk
+chain length                   640 flops (chains 0 to 9), 639 flops
+                               (chains 10 to 15)
+shift setup at SS              +732.5 ps (sign-off)
+shift simulation               16 of 16 chains shift (scan shift check)
+=============================  ===========================================
+
 7. Physical Integration
 =======================
 
-The outline is a rectangle twice as wide as it is high. The first synthesis
-and placement run sized it at 410.40 um by 205.20 um. The pin edges and layers
-are given in the Breccia-IBR Design Specification, section 7.2.
+The outline is a rectangle twice as wide as it is high. It is frozen with
+the RTL at the figures of run 12, given in the following table. The pin edges
+and layers are given in the Breccia-IBR Design Specification, section 7.2.
+
+==============  ======================================================
+Figure          Run 12, frozen
+==============  ======================================================
+die             410.94 um by 205.47 um (84,435.8 um2)
+core box        2.16 um inside the die on each side, 406.62 um by
+                201.15 um
+keep-out        x from 143.829 to 184.923 um, y from 82.188 to
+                123.282 um
+==============  ======================================================
 
 The top level places a process and thermal monitor inside the outline. Its
 keep-out is a square with sides of one fifth of the block height, centred 40%
@@ -168,10 +286,20 @@ and no signals. The block's M8 straps lie over its macros only, and the
 standard-cell rails join the M9 straps directly (Breccia-IBR Design
 Specification, section 8.1).
 
+Every M9 strap is 0.16 um wide and runs the full height of the die. The
+straps of each net repeat at a pitch of 5.12 um, and VDD and VSS alternate
+2.56 um apart. At the frozen outline the VSS straps are centred at
+x = 2.192 + 5.12 n um for n from 0 to 79, and the VDD straps at
+x = 4.752 + 5.12 n um for n from 0 to 78, as built in run 12. The LEF view
+carries them as the supply pins.
+
 The specification's static IR drop limit of 3% applies from the top's supply
 to every cell. The block's own drop adds to the top's drop down to the M9
-pins, so the limit is shared between the levels. The block's grid is planned
-for at most 2%, which leaves 1% to the top. Once the block is signed off, the
+pins, so the limit is shared between the levels. The block's grid was planned
+for at most 2%. Sign-off gave 2.74% in run 12 (19.15 mV on VSS, with ideal
+supplies at the M9 pins), which leaves 0.26% to the top. The figure is an
+estimate, because the SRAM macros' loads are estimates, and will be restated
+from the release run. Once the block is signed off for release, the
 top's share is 3% less the block's signed-off figure.
 
 8. Hand-off Views
