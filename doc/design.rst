@@ -214,9 +214,9 @@ Edge  Stage
 ====  ==========================================================================
 
 The latency run of the testbench measures 4 cycles from the header's transfer
-to fab_req_valid. The Breccia-IBR Interface Specification (section 11) allows
-six cycles without contention, so two registers are left for skid buffers or
-retiming.
+to fab_req_valid (run 12). The Breccia-IBR Interface Specification (section
+11) allows six cycles without contention, so two registers are left for skid
+buffers or retiming.
 
 The output links use a ready latency of 2. fab_req_ready, pcie_cpl_ready and
 wlk_req_ready are each captured in a register, and the output register takes
@@ -301,14 +301,14 @@ read took all of its slots at acceptance, so its later slots were held up to
 seven cycles longer. The ring then bound full rate at about 488 to 492 cycles
 of fabric latency, and the workload run gave 57.03 GB/s at 496 cycles. With
 slots taken one fragment at a time, the workload run gives 57.61 GB/s at 496
-cycles. A sweep of its fabric latency holds full rate up to 497 cycles, which
-is the request ID bound.
+cycles (run 12). A sweep of its fabric latency holds full rate up to 497
+cycles, which is the request ID bound.
 
 The header store is single-ported and takes one write and one read for each
 request. The write goes first. Reads of a single line are therefore limited
 to one request every two cycles (28.8 GB/s), which is also the acceptance
-limit of the tracker. The latency run measures 28.80 GB/s for them. Full rate
-holds for reads of two lines and more.
+limit of the tracker. The latency run measures 28.80 GB/s for them (run 12).
+Full rate holds for reads of two lines and more.
 
 3.6 Misses and Walks
 --------------------
@@ -522,9 +522,9 @@ shift  1        1          10 ns       10 ns
 In shift mode both clocks are driven by the tester. The scan flops are
 inserted in the layout, after synthesis, and scan_out is tied low until then.
 Sixteen chains are balanced to within one flop and ordered by placement, about
-640 flops each at the 10,249 registers of the first synthesis (estimate). A
-chain that passes from one clock domain to the other does so through a lockup
-latch. No chain ends on
+640 flops each at the 10,249 registers of the first synthesis (estimate). Run
+12 has 10,234 scan flops in chains of 639 and 640. A chain that passes from
+one clock domain to the other does so through a lockup latch. No chain ends on
 a synchronizer's first stage, so a value that the first stage caught from the
 other domain passes at least one more flop before it reaches scan_out.
 
@@ -593,14 +593,30 @@ height, with the width twice the height             about 207 um
 width                                               about 414 um
 ==================================================  ================
 
-The floorplan stage of the first synthesis and placement run repeats this
-derivation with the synthesized cell area and gives a die of 410.40 um by
-205.20 um, at 46.01% utilization at the floorplan. The outline joins the
-specification's limits at RTL freeze. The keep-out (section 7) takes about
-1,700 um2 of the core.
+The floorplan stage repeats this derivation with the synthesized cell area.
+In the first synthesis and placement (runs 1 and 2) it gave a die of
+410.40 um by 205.20 um, at 46.01% utilization at the floorplan. The outline
+was frozen at run 12's figures (section 7). The keep-out (section 7.1) takes
+about 1,700 um2 of the core.
 
 7. Floorplan
 ============
+
+The RTL and the outline are frozen at commit fc6d6da. The outline is the one
+that the floorplan stage derived in run 12 from the synthesized cell area of
+the frozen RTL (section 6), and its figures are given in the following table.
+
+====================  ====================================================
+Figure                Run 12
+====================  ====================================================
+die                   410.94 um by 205.47 um (84,435.8 um2)
+core box              2.16 um (eight rows) inside the die on each side,
+                      406.62 um by 201.15 um (81,791.6 um2)
+starting utilization  46.03% at the floorplan
+====================  ====================================================
+
+The locked limits carry the die area as a sign-off goal of 84,430 to
+84,442 um2. The goal was added after run 12, so run 12 did not check it.
 
 7.1 Regions
 -----------
@@ -757,7 +773,8 @@ fakeram7_64x256 draws about 7 mA, so its stacks from M8 to its M4 pins must
 come to no more than about 0.7 ohm on each net, which is about 60 single-cut
 stacks (5 mV). The sign-off analysis of run 12, with the workload run's
 activity and ideal supplies at the M9 pins, gave 2.74% (19.2 mV), within the
-specification's 3% but above the 2% planned for the block.
+specification's 3% but above the 2% planned for the block. It rests on the
+macro loads above and is therefore an estimate.
 
 9. Clock Tree
 =============
