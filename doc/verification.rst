@@ -202,7 +202,11 @@ Plusargs                 Content
                          8 x NUM_REQ - 16 = 496 cycles, ready held high;
                          throughput over 3,000 cycles of steady state
 +test=latency            hit latency of fragment 0 for 16 isolated reads of
-                         several shapes; single-line read rate
+                         several shapes; single-line read rate; 192
+                         single-line reads two cycles apart at 300 cycles of
+                         fabric latency, which hold all NUM_REQ request IDs
+                         at once (checked at the peak of reads outstanding)
+                         and take each ID again as it is released
 +test=sizes              22 shapes, from one DW to 4 KB, aligned and not,
                          crossing pages, 65-line and unknown headers, at every
                          MPS and RCB, with random byte enables and unused bits
@@ -317,6 +321,12 @@ the bench and mutants checks. The clean-checkout sign-off run (run 12) gave
 100% of lines and 99.5% of branches, and 90% of the 30 general mutants and
 all 20 control mutants caught, against bars of 85% and 70%.
 
+After the ID reuse phase was added to the latency run (commit 6934cb4), the
+mutants check was run alone on that commit with signoff run
+signoff/breccia_ibr.toml --only mutants -j 4. It passed in 256 s, with 28 of
+the 30 general mutants (93%) and all 20 control mutants caught. The
+survivors were mutants 6 and 20. The coverage check was not run again.
+
 The mutants check inserts one fault at a time into the RTL and repeats the
 runs of section 5 on it. A mutant is caught when a run fails or hangs. The survivors analysed so far are listed in the following
 table.
@@ -328,17 +338,47 @@ Number  Mutant                                          Outcome
         the valid clock gate of translation set 45      by reasoning
 20      write enable of u_replay.u_payload0 stuck at 1  not observable at the ports,
                                                         proved (make mutant-proof)
-22      bit 2 of the taken-ID compare constant          redundant mask, by
-        inverted in u_tracker.unavailable               reasoning
+22      bit 2 of the taken-ID compare constant          test gap, caught by the
+        inverted in u_tracker.unavailable               latency run since its ID
+                                                        reuse phase
 ======  ==============================================  ===========================
 
 Mutant 6 opens the clock gate of set 45 on some cycles in which no register
 of the set is written. Every register behind the gate keeps its own write
-enable, so an extra gate opening changes no state. Mutant 22 changes the mask
-that keeps the ID just taken out of the search made in the same cycle. That
-search result is never used, because no request is accepted in the cycle
-after another, and by the next search the ID is marked busy. Neither was
-proved, and no test was added for them.
+enable, so an extra gate opening changes no state. It was not proved.
+
+Mutant 22 acts on one of the 64 compares of the mask that keeps the ID just
+taken out of the search, the one of ID 49 (6'b110001), whose constant becomes
+53 (6'b110101). In the cycle after ID 49 is taken its busy bit is still
+being written, so the search can return ID 49 again. The search is
+registered, and its result becomes alloc_id two cycles after the take, when
+alloc_ok may be high again. The argument given here before looked only at the
+cycle right after the take. A single-line read whose fragment leaves in its
+acceptance cycle leaves the fragment generator idle, so a read at the head of
+the header queue is accepted two cycles later, with ID 49 a second time.
+
+The bench of commit 96e550c made that spacing often (599 times in the latency
+run), but never right after ID 49 was taken. Only the workload run, whose
+reads are eight cycles apart, and one acceptance of the invalidate run reached
+ID 49. These counts come from the simulator on a scratch copy of the RTL in
+the build folder with a counter in ibr_tracker, which was not committed.
+
+The latency run therefore ends with 192 single-line reads two cycles apart at
+300 cycles of fabric latency. The first 64 take every request ID, each but the
+last with a read accepted two cycles behind it, and the later reads take each
+ID again as it is released. The run also checks that exactly NUM_REQ reads are
+outstanding at the peak. The reads are a phase of the latency run, the run of
+single-line reads, and not a run of their own, because the sign-off command
+allows at most twelve runs and the bench already has twelve.
+
+The mutation was applied to a copy of the RTL in the build folder, with the
+RTL's assertions turned into prints since the mutants check leaves them out.
+On that copy all twelve runs of the bench of commit 96e550c passed in the
+simulator, and the new latency run failed. The completion of request 673
+carried the header of the read behind it (tag A2 in place of A1), and 65 reads
+were outstanding at once. On the RTL all twelve runs pass (make bench at
+commit 6934cb4). In the mutants check of that commit the latency run caught
+mutant 22 with the same errors.
 
 Mutant 20 lets the first payload macro of the replay queue write in every
 cycle in which it is enabled, so every read of a parked fragment also writes
