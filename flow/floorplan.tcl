@@ -31,14 +31,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core of (W - 2m) by (H - 2m) with W = 2H, solved for H and put on the row grid
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set a $aspect_ratio
+# The outline is frozen with the RTL, so the die is given and the utilization
+# follows from it.
 set m $core_margin
-set height_exact [expr {((1 + $a) * $m + sqrt(pow((1 + $a) * $m, 2) - $a * (4 * $m * $m - $core_needed))) / $a}]
-set die_height [expr {round($height_exact / $row_height) * $row_height}]
-set die_width  [expr {$a * $die_height}]
-set core_area  [expr {($die_width - 2 * $m) * ($die_height - 2 * $m)}]
+set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m)}]
 
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.2f%%" \
           $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]

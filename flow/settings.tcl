@@ -34,9 +34,10 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set target_utilization 0.46
-set aspect_ratio       2.0          ;# die width over height
+set die_width          410.94       ;# frozen outline, width twice the height
+set die_height         205.47       ;# 761 rows
 set core_margin        2.16         ;# eight rows, 40 sites
+set start_utilization  0.46         ;# the specification's, judged on the outline
 set row_height         0.270
 set site_width         0.054
 

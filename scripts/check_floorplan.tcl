@@ -64,6 +64,9 @@ if {"outline" in $::env(CHECK_ITEMS)} {
     if {[$die dx] != 2 * [$die dy]} {
         fault "outline: die is [format %.3f $width] by [format %.3f $height] um, not twice as wide as high"
     }
+    if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+        fault "outline: die is [format %.3f $width] by [format %.3f $height] um, not the frozen $die_width by $die_height um"
+    }
     puts "Outline: [format %.3f $width] x [format %.3f $height] um"
 }
 
@@ -84,8 +87,8 @@ if {"utilization" in $::env(CHECK_ITEMS)} {
         set core_area [expr {($core_x2 - $core_x1) * double($core_y2 - $core_y1)}]
         set utilization [expr {100.0 * $area / $core_area}]
         puts "Utilization: [format %.2f $utilization]%"
-        if {abs($utilization - 100 * $target_utilization) > 1.0} {
-            fault "utilization: [format %.2f $utilization]% is more than a point from [expr {100 * $target_utilization}]%"
+        if {abs($utilization - 100 * $start_utilization) > 1.0} {
+            fault "utilization: [format %.2f $utilization]% is more than a point from [expr {100 * $start_utilization}]%"
         }
     }
 }
