@@ -180,7 +180,9 @@ define run_view
 	VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC_DIR=$(VIEW_SDC) \
 	    $(call run_stage_script,views,$(VIEWS_DIR)/$(1)_$(2).log)
 endef
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+VIEW_CORNERS = SS TT FF
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef _func.sdc _shift.sdc \
+                 $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final/final.gds
 	mkdir -p $(@D)
@@ -190,7 +192,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final/final.odb
 	mkdir -p $(@D)
 	cp $(FLOW_DIR)/final/final.v $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/final/final.odb flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/final/final.odb flow/views.tcl flow/abstract.tcl flow/settings.tcl
 	$(call run_view,lef,none)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).spef: $(FLOW_DIR)/final/final.odb flow/views.tcl
@@ -206,7 +208,10 @@ $(VIEW_SDC)/sdc.stamp: $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 	for sdc in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(@D)/$$(basename $$sdc); done
 	touch $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final/final.odb flow/views.tcl $(VIEW_SDC)/sdc.stamp flow/timing.tcl
+# Every model reads the SPEF view, so that models, parasitics and the model
+# check agree.
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final/final.odb flow/views.tcl $(VIEW_SDC)/sdc.stamp \
+                                  $(VIEWS_DIR)/$(DESIGN_TOP).spef
 	$(call run_view,liberty,$*)
 
 views: $(VIEW_FILES)
