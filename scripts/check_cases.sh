@@ -87,6 +87,31 @@ expect clock_skew_flop_on_port 1 '^clock_skew: FAIL FF core_clk: no clock tree' 
     openroad -exit scripts/clock_skew.tcl
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+expect abstract_whole_m7 1 \
+    '^abstract: FAIL keep-out .*: 1 obstructions over it' \
+    '^abstract: FAIL reserved M7 tracks: 80 of 80 blocked' \
+    '^abstract: +wlk_b: M7 pin under an obstruction' \
+    '^abstract: PASS supply pins VDD,VSS on M9' -- \
+    env CHECK_LEF=$cases/abstract_whole_m7.lef CHECK_DB=$cases/abstract_ports.def \
+    openroad -exit scripts/check_abstract.tcl
+expect abstract_pins_moved 1 \
+    '^abstract: PASS keep-out' \
+    '^abstract: PASS reserved M7 tracks: 0 of 80 blocked' \
+    '^abstract: FAIL ports: 4 faults' \
+    '^abstract: +pcie_b: pin on M4, layout on M6' \
+    '^abstract: +fab_a: pin on the north edge, layout on the east edge' \
+    '^abstract: +wlk_a: no pin in the abstract' \
+    '^abstract: FAIL supply pins VDD,VSS on M9: 1 faults' -- \
+    env CHECK_LEF=$cases/abstract_pins_moved.lef CHECK_DB=$cases/abstract_ports.def \
+    openroad -exit scripts/check_abstract.tcl
+expect abstract_missing 2 '^abstract: FAIL cannot run' -- \
+    env CHECK_LEF=$cases/no_such_abstract.lef CHECK_DB=$cases/abstract_ports.def \
+    openroad -exit scripts/check_abstract.tcl
+
+# ------------------------------------------------------------------------------
 # Simulation inputs and logs
 # ------------------------------------------------------------------------------
 

@@ -12,7 +12,7 @@ CHECK_SPEF    ?=
 SKEW_CORNERS  ?= SS TT FF
 
 .PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
-        check-cases check-case-reset-x check-case-scan-shift
+        abstract-view check-cases check-case-reset-x check-case-scan-shift
 
 # A layout check in its own OpenROAD session: $(1) sets its environment, $(2)
 # is the script, $(3) the log and $(4) the prefix of its result lines. A run
@@ -58,6 +58,15 @@ clock-skew:
 	    grep '^clock_skew:' $$log || { tail -20 $$log; status=2; }; \
 	    test $$status -eq 0 || failed=1; \
 	done; exit $$failed
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR     ?= $(FLOW_DIR)/views
+
+abstract-view:
+	$(call run_layout_check,CHECK_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef CHECK_DB=$(CHECK_DB),scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract.log,abstract)
 
 # ------------------------------------------------------------------------------
 # Scan shift run
