@@ -235,7 +235,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_QUICK  ?= slack,electrical,clocks
 PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
-                  abstract-view
+                  abstract-view model-arcs
 CHECKS_FILE     = scripts/checks.mk
 # The skew script reads the last ECO round's SPEF. OpenROAD's own extraction
 # of the final DEF gave about a third less clock delay than sign-off's

@@ -111,6 +111,17 @@ expect abstract_missing 2 '^abstract: FAIL cannot run' -- \
     env CHECK_LEF=$cases/no_such_abstract.lef CHECK_DB=$cases/abstract_ports.def \
     openroad -exit scripts/check_abstract.tcl
 
+expect models_changed_arc 1 \
+    '^models: FAIL SS data_in +setup to core_clk .* difference +\+40\.0 ps' \
+    '^models: PASS SS data_out +core_clk to output' -- \
+    env CHECK_DB=$cases/clock_skew_unbalanced.def CHECK_SPEF=none CHECK_SDC=$cases/clock_skew_unbalanced.sdc \
+    CHECK_MODEL=$cases/models_changed_arc.lib CHECK_CORNER=SS CHECK_PORTS="data_in data_out" \
+    openroad -exit scripts/check_models.tcl
+expect models_missing 2 '^models: FAIL cannot run' -- \
+    env CHECK_DB=$cases/clock_skew_unbalanced.def CHECK_SPEF=none CHECK_SDC=$cases/clock_skew_unbalanced.sdc \
+    CHECK_MODEL=$cases/no_such_model.lib CHECK_CORNER=SS CHECK_PORTS="data_in data_out" \
+    openroad -exit scripts/check_models.tcl
+
 # ------------------------------------------------------------------------------
 # Simulation inputs and logs
 # ------------------------------------------------------------------------------

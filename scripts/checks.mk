@@ -12,7 +12,7 @@ CHECK_SPEF    ?=
 SKEW_CORNERS  ?= SS TT FF
 
 .PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
-        abstract-view check-cases check-case-reset-x check-case-scan-shift
+        abstract-view model-arcs check-cases check-case-reset-x check-case-scan-shift
 
 # A layout check in its own OpenROAD session: $(1) sets its environment, $(2)
 # is the script, $(3) the log and $(4) the prefix of its result lines. A run
@@ -67,6 +67,29 @@ VIEWS_DIR     ?= $(FLOW_DIR)/views
 
 abstract-view:
 	$(call run_layout_check,CHECK_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef CHECK_DB=$(CHECK_DB),scripts/check_abstract.tcl,$(CHECKS_DIR)/abstract.log,abstract)
+
+MODEL_CORNERS ?= SS TT FF
+MODEL_SPEF    ?= $(VIEWS_DIR)/$(DESIGN_TOP).spef
+MODEL_SDC     ?= $(VIEWS_DIR)/sdc/$(notdir $(SDC_FUNC))
+
+# Three inputs and three outputs on each edge: the valid, ready and a data
+# bit of each link, and scan chains 0, 8 and 15.
+MODEL_PORTS ?= pcie_hdr_valid pcie_hdr_data[0] pcie_cpl_ready pcie_cpl_valid pcie_cpl_data[511] pcie_hdr_ready \
+               fab_req_ready fab_rsp_valid fab_rsp_data[0] fab_req_valid fab_req_addr[45] fab_rsp_credit \
+               wlk_req_ready wlk_rsp_valid wlk_rsp_data[31] wlk_req_valid wlk_req_data[0] wlk_rsp_ready \
+               scan_in[0] scan_in[8] scan_in[15] scan_out[0] scan_out[8] scan_out[15]
+
+# One session for each corner. Every corner runs before the target fails.
+model-arcs:
+	mkdir -p $(CHECKS_DIR)/model_arcs
+	failed=0; for corner in $(MODEL_CORNERS); do \
+	    log=$(CHECKS_DIR)/model_arcs/$$corner.log; status=0; \
+	    CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(MODEL_SPEF) CHECK_SDC=$(MODEL_SDC) CHECK_CORNER=$$corner \
+	    CHECK_MODEL=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib CHECK_PORTS='$(MODEL_PORTS)' \
+	        openroad -threads 4 -exit scripts/check_models.tcl > $$log 2>&1 || status=$$?; \
+	    grep '^models:' $$log || { tail -20 $$log; status=2; }; \
+	    test $$status -eq 0 || failed=1; \
+	done; exit $$failed
 
 # ------------------------------------------------------------------------------
 # Scan shift run
