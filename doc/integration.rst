@@ -177,23 +177,125 @@ top's share is 3% less the block's signed-off figure.
 8. Hand-off Views
 =================
 
-The Makefile builds the views in the following table from the routed
-database.
+``make views`` builds the views in the following table from the routed
+database into ``build/flow/views``. They are rebuilt for every layout and are
+not kept in the repository.
 
-=========  ========================================================================
-View       Content
-=========  ========================================================================
-GDS        layout of the routed block. The SRAM macros are references to the kit's
-           cells, which have no layout in the kit.
-LEF        abstract with the outline, the pins and their layers, obstructions on
-           M1 to M7 that leave the keep-out and the reserved M7 tracks open, and
-           the M9 supply pins
-Liberty    timing model of the block, one for each corner
-netlist    Verilog netlist of the routed block, scan chains included
-SPEF       parasitics extracted from the routed block
-SDC        constraints of the block, one set for each mode (func and shift)
-=========  ========================================================================
+=======  ==========================  ===================================================
+View     File                        Content
+=======  ==========================  ===================================================
+GDS      breccia_ibr.gds             layout of the routed block, with the SRAM macros
+                                     as references to cells that the kit does not draw
+LEF      breccia_ibr.lef             abstract with the outline, the signal pins, the
+                                     supply pins and the obstructions (section 8.1)
+Liberty  breccia_ibr_SS.lib,         timing model of the functional mode, one for each
+         breccia_ibr_TT.lib,         sign-off corner (section 8.2)
+         breccia_ibr_FF.lib
+netlist  breccia_ibr.v               Verilog netlist of the routed block, with the scan
+                                     chains and the clock trees
+SPEF     breccia_ibr.spef            parasitics of the routed block
+SDC      breccia_ibr_func.sdc,       constraints of the functional and the scan shift
+         breccia_ibr_shift.sdc       mode
+=======  ==========================  ===================================================
 
-The SRAM macros have typical timing views only. Every path through them
-carries a derate of 10%, and the Liberty figures that rest on them are
-estimates.
+The SPEF is extracted by the layout tool with the kit's RC rules, as in the
+last ECO round, whose SPEF gave the clock trees within 2% of the delay that
+sign-off's own parasitics give. On run 12's layout the two files differ in 408
+of 5.3 million lines, by node numbers and in the fourth or fifth digit of a
+few values. OpenROAD's extraction of the final DEF gave about a third less
+clock delay, so it is not used for any view. The timing models and their
+check read this SPEF.
+
+8.1 Abstract
+------------
+
+The abstract has the size of the die, 410.94 um by 205.47 um on run 12's
+layout, with its origin at the die's lower-left corner. Each signal pin has
+the shape, layer and edge that it has in the layout (section 7). VDD and VSS
+are pins made of the block's vertical M9 straps, 0.16 um wide, which run from
+the south edge to the north edge.
+
+Every routing layer from M1 to M8 is covered by obstructions, except for the
+following openings:
+
+- The monitor keep-out is open on M1 to M7. On run 12's layout it spans
+  143.829 um to 184.923 um in x and 82.188 um to 123.282 um in y.
+- Each reserved M7 track is open from the south edge to the north edge over
+  the width of a wire plus one spacing on each side, 0.096 um in all.
+- Each signal pin is open on its own layer by one spacing around its shape,
+  so that the chip router can reach it.
+
+M9 carries the supply pins only. The build stops if any wire, via or special
+wire of the block lies in one of the openings.
+
+The reserved tracks are every fourth track of the kit's M7 grid. The first lies
+at x = 0.016 um from the block's origin and the pitch is 0.256 um, which gives
+1606 tracks on run 12's layout. The top's M7 tracks (pitch 0.064 um, offset
+0.016 um) fall on them when the block is placed unmirrored with its origin at
+a multiple of 0.064 um in x. Placed mirrored about the y axis, the reserved
+tracks lie at 0.044 um plus multiples of 0.256 um from the placed block's west
+edge, and the origin must be shifted to match.
+
+8.2 Timing Models
+-----------------
+
+Each model covers the functional mode, with scan_en and scan_mode held at 0,
+at one corner. It is written from the functional constraints without their
+driving cell, in a session that holds only the standard cells of that corner,
+and it reads the SPEF view. Its content is as follows:
+
+- setup and hold arcs of every input against core_clk or walker_clk,
+- clock to output arcs of every output,
+- the insertion delay of each clock, as its shortest and longest clock tree
+  path, and the clock's minimum pulse width and period.
+
+The setup arcs include the block's timing derate of 5% (10% on the SRAMs),
+which the top's timer cannot add to a timing check. The clock to output arcs
+do not include it, so the top must apply its own derate to the model's delay
+arcs, as it does to its own cells. Both were found by the model check
+(section 8.3), which compares no hold or clock tree arc.
+
+The SRAM macros have a single typical timing view, which every corner uses.
+Every figure that rests on them, such as a path through an SRAM at SS or FF,
+is an estimate. The model also leaves out the path exceptions with -through or
+-to, so the bounds on the reset inputs and on the walker link crossing are
+replaced by ordinary setup and hold arcs, which are tighter.
+
+Scan shift has no model. The top times shift on the flat netlist with the SPEF
+view and the shift constraints (breccia_ibr_shift.sdc), in which the tester
+drives both clocks at 10 ns, holds scan_en, scan_mode and both resets at 1, and
+takes 2 ns on each side of every port.
+
+8.3 View Checks
+---------------
+
+``make signoff`` runs two of the project's own checks on the views, and CI
+runs each of them on bad inputs.
+
+The abstract check reads the LEF and the layout's DEF. It fails when an
+obstruction on M1 to M7 overlaps the keep-out, when an M7 obstruction comes
+within one spacing of a wire on a reserved track, when a port of the layout
+is missing from the abstract or differs in shape, layer or edge, when a pin
+is under an obstruction or on a layer that its edge does not allow (M4 or M6
+on the west and east edges, M5 or M7 on the north and south edges), and when
+a supply pin has a shape off M9.
+
+The model check times the routed block in OpenROAD at each corner with the
+SPEF view and compares 24 ports with the model: three inputs and three outputs
+on each edge. It fails when a model arc differs from the block by more than
+5 ps or 1%, whichever is larger.
+
+The following table gives the results of both checks on the views of run 12's
+layout.
+
+=========================  ==================================================
+Item                       Result
+=========================  ==================================================
+keep-out, M1 to M7         no obstruction over it
+reserved M7 tracks         0 of 1606 blocked
+signal ports               1447 checked, no fault
+supply pins                VDD and VSS on M9 only
+model arcs, SS             24 ports, largest difference 0.7 ps
+model arcs, TT             24 ports, largest difference 0.5 ps
+model arcs, FF             24 ports, largest difference 0.5 ps
+=========================  ==================================================
