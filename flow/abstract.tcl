@@ -2,7 +2,7 @@
 # abstract.tcl : abstract LEF with open reserved tracks and keep-out
 # ==============================================================================
 
-# Sourced by views.tcl with the routed database loaded; writes $abstract_file.
+# Sourced by views.tcl with the routed database loaded. Writes $abstract_file.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -231,9 +231,9 @@ foreach x $reserved_x {
     lappend holes($reserved_layer) [list [expr {$x - $channel_half}] $die_y1 [expr {$x + $channel_half}] $die_y2]
 }
 
-# The die less a list of holes, as rectangles: the die is cut into vertical
-# slabs at every hole edge, each slab keeps the spans that no hole covers,
-# and neighbouring slabs with the same spans are joined.
+# The die less a list of holes, as rectangles. The die is cut into vertical
+# slabs at every hole edge, each slab keeps the spans that no hole covers, and
+# neighbouring slabs with the same spans are joined.
 proc cover_less {holes} {
     global die_x1 die_y1 die_x2 die_y2
     set xs [list $die_x1 $die_x2]

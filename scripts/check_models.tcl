@@ -251,9 +251,9 @@ proc block_path {port direction} {
 # Comparison
 # ------------------------------------------------------------------------------
 
-# Inputs are compared by their setup constraint to the first register: the
-# path from the pin to the register, plus the register's setup time, less the
-# clock's delay from its port to that register. Outputs are compared by
+# Inputs are compared by their setup constraint to the first register, which
+# is the path from the pin to the register, plus the register's setup time,
+# less the clock's delay from its port to that register. Outputs are compared by
 # their delay from the clock port. Every port sees no input slew and the same
 # load in both, and the model's table is read at that load plus the pin's own
 # capacitance, which the chip's timer adds to the net.

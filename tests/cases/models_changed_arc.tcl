@@ -3,9 +3,9 @@
 # ==============================================================================
 
 # openroad -exit tests/cases/models_changed_arc.tcl, from the project's root,
-# with PLATFORM_DIR, FLOW_DIR and SDC_FUNC set. Writes
-# tests/cases/models_changed_arc.lib: the SS model of the clock skew case, whose
-# data_in setup tables are then raised by 40 ps.
+# with PLATFORM_DIR, FLOW_DIR and SDC_FUNC set. Writes the SS model of the
+# clock skew case to tests/cases/models_changed_arc.lib and raises its data_in
+# setup tables by 40 ps.
 
 set case_dir [file dirname [info script]]
 source [file join $case_dir .. .. flow settings.tcl]
