@@ -791,23 +791,65 @@ source pin                         middle of the south     north edge, beside th
 insertion delay                    350 ps                  350 ps
 skew over registers                80 ps                   80 ps
 port registers from mean arrival   40 ps at most           40 ps at most
-SRAM clock pins, early             40 to 60 ps             no SRAMs
+SRAM clock lead                    section 9.1             no SRAMs
 =================================  ======================  ======================
 
-The SRAM clock pins arrive early by the given amount against the registers
-that drive them. The insertion delay is set to balance the block with the
+The insertion delay is set to balance the block with the
 port's neighbours. Port registers are held closer than the skew target because sign-off holds
 them to 5% of the period (55.6 ps for core_clk), and an 80 ps tree could put
 them 62 ps from the mean.
 
-Every fakeram input needs 50 ps of hold, 55 ps with the derate, and there are
-5,458 such pins (address, data and control of the 24 macros). A buffer chain
-on each would cost over 20,000 cells. The SRAM clock pins are therefore hung
-on the register tree at a point that clocks them 40 to 60 ps ahead of the
-registers that drive them. This is a designed offset, which the skew script
-reports apart from the register skew. It gives the read paths out of the
-macros that much more time and takes it from the paths into them, which start
-at a register and carry little logic.
+9.1 SRAM Clock Lead
+-------------------
+
+Every fakeram input needs 50 ps of hold (typical-only model, so an
+estimate), and there are 5,458 such pins (address, data and control of the
+24 macros). A buffer chain on each would cost over 20,000 cells. The SRAM
+clock pins are therefore hung on the register tree at a point that clocks
+them ahead of the registers that drive them. The lead L of an SRAM is the
+mean clock arrival at the registers that drive its inputs less the arrival
+at its clock pin. It is a designed offset, which the skew script reports
+apart from the register skew. It gives the read paths out of the macros that
+much more time and takes it from the paths into them.
+
+The lead is bounded by hold at the SRAM inputs at FF and by setup on the same
+paths at SS. With the shortest register-to-SRAM path d_min and the longest
+d_max, the hold uncertainty u_h (8 ps), the setup uncertainty u_s (30 ps),
+the early derate of 0.95 and the period T (1111 ps), the bounds are
+
+- L >= t_hold + u_h - 0.95 d_min, so that the shortest path needs no hold
+  buffer when its register is clocked at the mean, and
+- L <= T - u_s - t_setup - d_max, so that the longest path meets setup.
+
+The shortest path is a register and an inverter into a replay payload macro,
+with d_min of 52.1 ps at FF (placed netlist of run 12, ideal clocks). The
+longest is the victim select into the tag write data, with d_max of 790 ps
+at SS (routed block of run 12, derate included). Both SRAM checks are 50 ps.
+The lower bound is 8.5 ps at FF and negative at TT and SS, where the lead is
+held at 0 or more so that no SRAM is clocked after its registers. The upper
+bound is 241 ps at SS and larger at the faster corners, where the SS figure
+is kept. The bounds that the skew script applies are given in the following
+table.
+
+======  ===========  ===========
+Corner  Lead, least  Lead, most
+======  ===========  ===========
+SS      0 ps         240 ps
+TT      0 ps         240 ps
+FF      10 ps        240 ps
+======  ===========  ===========
+
+A lead made of cell delays shrinks with the corner, by about a quarter at TT
+and by nearly half at FF. The tree aims at 53 ps at SS, which gives about
+30 ps at FF, and the tree stage chooses each SRAM's level for that aim on
+placement estimates. Each ECO round then times every SRAM on the extracted
+wires at SS and FF, and an SRAM whose lead lies outside 14 ps at FF or 200 ps
+at SS, which keep 4 ps and 40 ps inside the bounds, gets the size of clock
+buffer that brings it nearest. The other SRAMs keep their buffers, because
+each change loads the tree net that the buffer hangs on. The two bank 5
+macros hang on the branch that also clocks the port registers of the fabric
+return edge, and moving their buffers up that branch on the routed block
+made those registers 13 ps later (Runs 14 to 20: Clock Closure).
 
 10. Timing Budgets
 ==================

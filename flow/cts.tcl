@@ -200,6 +200,21 @@ report_clock_skew -digits 1
 report_scenes $stage_dir/slack_before_repair.rpt
 
 # ------------------------------------------------------------------------------
+# Late registers
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves the far end of the core_clk tree, with the port
+# registers of the fabric return edge, about 40 ps after the mean arrival.
+# Their inputs would then take hold buffers for that much, so the buffers
+# above them are upsized before the repair.
+set report [open $stage_dir/late_registers.rpt w]
+set late_swaps [bring_in_late_registers $cts_late_register_limit $leaf_clock_sizes $report]
+close $report
+puts "Late registers: [llength $late_swaps] clock buffers upsized"
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
@@ -212,6 +227,122 @@ set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $cts_hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 puts "Hold repair: $hold_buffers cells added"
+
+# ------------------------------------------------------------------------------
+# Clock gates and their first buffers
+# ------------------------------------------------------------------------------
+
+# The router joins a clock gate and the buffer it drives on M2 and M3 when
+# they lie a micron or two apart, and that wire is clock trunk below M5. The
+# buffer is put against the gate's output side, so that the two pins meet
+# within pin access, and both are held FIRM for the rest of the flow. A
+# buffer that drives only one buffer close by gets the same treatment.
+set row_boxes {}
+foreach row [$block getRows] {
+    lappend row_boxes [$row getBBox]
+}
+# Cells that stay where they are, by name: fixed cells, clock gates and the
+# clock tree's buffers, any of which may end up held as a driver
+proc held_cells {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        set input  [$inst findITerm A]
+        if {[$inst isFixed] || [string match ICG* $master]
+            || ([string match BUF* $master] && $input ne "NULL" && [$input getNet] ne "NULL"
+                && [[$input getNet] getSigType] eq "CLOCK")} {
+            dict set held [$inst getName] [$inst getBBox]
+        }
+    }
+    return $held
+}
+
+proc box_overlaps {x1 y1 x2 y2 held skipped} {
+    dict for {name box} $held {
+        if {$name in $skipped} continue
+        if {$x1 < [$box xMax] && [$box xMin] < $x2 && $y1 < [$box yMax] && [$box yMin] < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc inside_row {x1 y1 x2 y2} {
+    global row_boxes
+    foreach box $row_boxes {
+        if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Drivers of the pattern, each with one buffer load, get that load put
+# against their output side. The drivers must stand legally placed.
+proc pair_clock_buffers {driver_pattern report} {
+    global block dbu clock_pair_distance
+    set held [held_cells]
+    set pair_limit [expr {round($clock_pair_distance * $dbu)}]
+    set paired 0
+    foreach driver [$block getInsts] {
+        set master [[$driver getMaster] getName]
+        if {![string match $driver_pattern $master]} continue
+        if {[string match ICG* $master]} {
+            set output [$driver findITerm GCLK]
+        } else {
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+            set output [$driver findITerm Y]
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        if {[llength $loads] != 1} continue
+        set load [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$load getMaster] getName]] || [$load isFixed]} continue
+
+        set driver_box [$driver getBBox]
+        set load_box   [$load getBBox]
+        set distance [expr {abs([$driver_box xMax] - [$load_box xMin]) + abs([$driver_box yMin] - [$load_box yMin])}]
+        if {$distance > $pair_limit && ![string match ICG* $master]} continue
+
+        # Output on the east side unless the driver is mirrored
+        set orient [$driver getOrient]
+        set width  [[$load getMaster] getWidth]
+        if {$orient in {R0 MX}} {
+            set x [$driver_box xMax]
+        } else {
+            set x [expr {[$driver_box xMin] - $width}]
+        }
+        set y  [$driver_box yMin]
+        set x2 [expr {$x + $width}]
+        set y2 [expr {$y + [[$load getMaster] getHeight]}]
+        if {![inside_row $x $y $x2 $y2] || [box_overlaps $x $y $x2 $y2 $held [list [$load getName] [$driver getName]]]} {
+            puts $report "kept   [$load getName] after [$driver getName]: no free site"
+            continue
+        }
+        $load setOrient $orient
+        $load setLocation $x $y
+        $load setPlacementStatus FIRM
+        if {![$driver isFixed]} {
+            $driver setPlacementStatus FIRM
+        }
+        dict set held [$load getName] [$load getBBox]
+        puts $report [format "moved  %s after %s by %.2f um" [$load getName] [$driver getName] [expr {$distance / double($dbu)}]]
+        incr paired
+    }
+    return $paired
+}
+
+# Clock gates stand where placement left them, and the tree's buffers only
+# once legalized.
+set pair_report [open $stage_dir/clock_pairs.rpt w]
+set paired [pair_clock_buffers ICG* $pair_report]
+detailed_placement
+incr paired [pair_clock_buffers BUF* $pair_report]
+close $pair_report
+puts "Clock pairs: $paired buffers put against their drivers"
 
 detailed_placement
 check_placement -verbose

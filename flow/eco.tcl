@@ -84,43 +84,56 @@ incr misses $markers
 # ------------------------------------------------------------------------------
 
 # Routing moves an SRAM's clock lead by up to 20 ps from the tree stage's
-# estimate. The first round sizes each SRAM's clock buffer for the lead
-# nearest the target on the extracted wires, and the repair below applies
-# the new sizes.
+# estimate. Each round times every SRAM on the extracted wires at SS and FF,
+# and only an SRAM whose lead lies outside the bounds gets the size of clock
+# buffer that brings it nearest. The others keep theirs, because every change
+# of an SRAM clock loads the tree net that it hangs on, and the port registers
+# of the fabric return edge share the branch of bank 5. The repair below
+# applies the new sizes.
 set sram_swaps {}
-if {$eco_stage eq "eco"} {
-    set report [open $stage_dir/sram_clock.rpt w]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set name   [$inst getName]
-        set buffer [$block findInst ${name}_clock_buffer]
-        if {$buffer eq "NULL"} {
-            error "eco: $name has no clock buffer"
-        }
-        set registers [feeding_arrival [sram_feeding_clocks $name] func_slow]
-        set original  [$buffer getMaster]
-        set leads {}
-        foreach size $sram_clock_sizes {
-            $buffer swapMaster [[ord::get_db] findMaster $size]
-            dict set leads $size [expr {$registers - [clock_arrival [get_pins $name/clk] func_slow]}]
-        }
-        $buffer swapMaster $original
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name   [$inst getName]
+    set buffer [$block findInst ${name}_clock_buffer]
+    if {$buffer eq "NULL"} {
+        error "eco: $name has no clock buffer"
+    }
+    set feeding [sram_feeding_clocks $name]
+    set slow_registers [feeding_arrival $feeding func_slow late]
+    set fast_registers [feeding_arrival $feeding func_fast late]
+    set original [$buffer getMaster]
+    set leads {}
+    foreach size [lsort -unique [concat [$original getName] $sram_clock_sizes]] {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set slow  [expr {$slow_registers - [clock_arrival [get_pins $name/clk] func_slow late]}]
+        set fast  [expr {$fast_registers - [clock_arrival [get_pins $name/clk] func_fast late]}]
+        dict set leads $size [list $slow $fast [sram_lead_score $slow $fast $sram_fast_floor]]
+    }
+    $buffer swapMaster $original
 
-        set best [$original getName]
+    set best [$original getName]
+    if {[lindex [dict get $leads $best] 2] >= 1000} {
         dict for {size lead} $leads {
-            if {abs($lead - $sram_early) < abs([dict get $leads $best] - $sram_early)} {
+            if {[lindex $lead 2] < [lindex [dict get $leads $best] 2]} {
                 set best $size
             }
         }
-        puts $report [format "%-28s %-22s early by %5.1f ps, %-22s %5.1f ps" $name [$original getName] \
-                          [dict get $leads [$original getName]] $best [dict get $leads $best]]
-        if {$best ne [$original getName]} {
-            lappend sram_swaps [list $buffer $best]
-        }
     }
-    close $report
-    puts "ECO: [llength $sram_swaps] SRAM clock buffers resized"
+    dict set srams $name [list $original $best $leads]
+    if {$best ne [$original getName]} {
+        lappend sram_swaps [list $buffer $best]
+    }
 }
+
+set report [open $stage_dir/sram_clock.rpt w]
+dict for {name entry} $srams {
+    lassign $entry original best leads
+    puts $report [format "%-28s %-22s %5.1f / %5.1f ps, %-22s %5.1f / %5.1f ps" $name [$original getName] \
+                      {*}[lrange [dict get $leads [$original getName]] 0 1] $best {*}[lrange [dict get $leads $best] 0 1]]
+}
+close $report
+puts "ECO: [llength $sram_swaps] SRAM clock buffers resized"
 incr misses [llength $sram_swaps]
 
 # ------------------------------------------------------------------------------
@@ -176,6 +189,15 @@ if {$misses == 0} {
     }
     puts "ECO: $touched nets rerouted"
     global_route -end_incremental
+
+    # Rerouted clock trunk nets get their guides moved up as in routing.
+    set rerouted_trunk {}
+    foreach net [clock_trunk_nets] {
+        if {[$net getWire] eq "NULL"} {
+            lappend rerouted_trunk $net
+        }
+    }
+    puts "ECO: [move_trunk_guides $rerouted_trunk] of [llength $rerouted_trunk] rerouted clock trunk nets moved off M1 to M4"
 
     set_thread_count $route_threads
     detailed_route -output_drc $stage_dir/drc.rpt -droute_time_limit $eco_time_limit -verbose 1

@@ -150,12 +150,15 @@ set scan_buffer        BUFx2_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_max_skew     30           ;# ps of the 80 allowed, the rest left to routing
-set sram_early         53           ;# ps at SS, about 56 late and 42 at TT
+set sram_early         53           ;# ps at SS, the tree's aim for the SRAM clock lead
 set sram_sample        40           ;# feeding registers timed per SRAM
+set cts_late_register_limit 25      ;# ps past the mean, placement estimates at SS
+set leaf_clock_sizes   {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_setup_margin   10           ;# ps kept for the routed wires
 set cts_hold_margin    5
 set sram_clock_buffer  BUFx8_ASAP7_75t_SL
 set sram_levels        4            ;# tree levels tried above the leaf buffer
+set clock_pair_distance 3.0         ;# um, a buffer's one buffer load put against it
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -180,3 +183,5 @@ set eco_time_limit     1200         ;# s of detailed routing
 set sram_clock_sizes   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL
                         BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                         BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_fast_floor    14           ;# ps at FF, 4 over the Design Specification's bound
+set sram_slow_ceiling  200          ;# ps at SS, 40 under the bound

@@ -50,14 +50,27 @@ proc report_scenes {file} {
     close $report
 }
 
-# Mean of early and late clock arrival at a pin, in ps
-proc clock_arrival {pin scene} {
+# Clock arrival at a pin, in ps: the mean of early and late, or the late
+# arrival that the skew script measures
+proc clock_arrival {pin scene {edge mean}} {
     sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     set at [string first "(core_clk ^) r " $text]
     if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
         error "no core_clk arrival at [get_full_name $pin]: $text"
     }
-    return [expr {($early + $late) / 2}]
+    expr {$edge eq "late" ? $late : ($early + $late) / 2}
+}
+
+# Score of an SRAM's clock lead at the slow and the fast corner: leads inside
+# the bounds score by their distance from the aim at SS, and leads outside
+# score worse than any inside, by how far they are out.
+proc sram_lead_score {slow fast fast_floor} {
+    global sram_early sram_slow_ceiling
+    set outside [expr {max(0, $fast_floor - $fast) + max(0, $slow - $sram_slow_ceiling)}]
+    if {$outside > 0} {
+        return [expr {1000 + $outside}]
+    }
+    return [expr {abs($slow - $sram_early)}]
 }
 
 # Clock pins of the registers that feed an SRAM, in name order
@@ -79,12 +92,12 @@ proc sram_feeding_clocks {name} {
 }
 
 # Mean clock arrival over an even sample of the pins, in ps
-proc feeding_arrival {pins scene} {
+proc feeding_arrival {pins scene {edge mean}} {
     global sram_sample
     set step  [expr {max(1, [llength $pins] / $sram_sample)}]
     set times {}
     for {set i 0} {$i < [llength $pins]} {incr i $step} {
-        lappend times [clock_arrival [lindex $pins $i] $scene]
+        lappend times [clock_arrival [lindex $pins $i] $scene $edge]
     }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
@@ -101,4 +114,195 @@ proc free_scan_controls {} {
 proc hold_scan_controls {} {
     set_mode func
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
+}
+
+# ------------------------------------------------------------------------------
+# Clock trunk guides
+# ------------------------------------------------------------------------------
+
+# The global router keeps a clock net on the clock layers only when the net
+# reaches no register clock pin, and it takes a clock gate's pin for one, so
+# the nets into the gates get signal layers. Their guides are moved up before
+# detailed routing: away from the gcells of their pins, M1 and M3 go to M5
+# and M2 and M4 to M6, and each pin's gcell keeps its own layers and gets the
+# stack up to M6.
+
+# Clock nets that feed a buffer or a clock gate, from both clock ports
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set trunk_nets {}
+    set pending [lmap port {core_clk walker_clk} { [$block findBTerm $port] getNet }]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set is_trunk 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [$inst findITerm Y]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } else {
+                continue
+            }
+            set is_trunk 1
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+        if {$is_trunk} {
+            lappend trunk_nets $net
+        }
+    }
+    return $trunk_nets
+}
+
+# Guides of the given trunk nets moved off M1 to M4 outside their pins'
+# gcells; returns the count of nets moved
+proc move_trunk_guides {nets} {
+    set block       [ord::get_db_block]
+    set tech        [ord::get_db_tech]
+    set gcell       [lindex [[$block getGCellGrid] getGridX] 1]
+    set layer_up    {M1 M5 M2 M6 M3 M5 M4 M6}
+    set stack       {M1 M2 M3 M4 M5 M6}
+    set die_x       [[$block getDieArea] xMax]
+    set die_y       [[$block getDieArea] yMax]
+    set moved_nets  0
+    foreach net $nets {
+        set pin_cells {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            for {set gx [expr {[$box xMin] / $gcell}]} {$gx <= [$box xMax] / $gcell} {incr gx} {
+                for {set gy [expr {[$box yMin] / $gcell}]} {$gy <= [$box yMax] / $gcell} {incr gy} {
+                    dict set pin_cells $gx,$gy 1
+                }
+            }
+        }
+
+        # Layers of each gcell, after the move
+        set cells {}
+        set moved 0
+        foreach guide [$net getGuides] {
+            set box   [$guide getBox]
+            set layer [[$guide getLayer] getName]
+            for {set gx [expr {[$box xMin] / $gcell}]} {$gx * $gcell < [$box xMax]} {incr gx} {
+                for {set gy [expr {[$box yMin] / $gcell}]} {$gy * $gcell < [$box yMax]} {incr gy} {
+                    set target $layer
+                    if {![dict exists $pin_cells $gx,$gy] && [dict exists $layer_up $layer]} {
+                        set target [dict get $layer_up $layer]
+                        set moved 1
+                    }
+                    dict set cells $gx,$gy $target 1
+                }
+            }
+        }
+        if {!$moved} continue
+        incr moved_nets
+        dict for {cell_key unused} $pin_cells {
+            if {![dict exists $cells $cell_key]} continue
+            foreach layer $stack {
+                dict set cells $cell_key $layer 1
+            }
+        }
+
+        # One guide a gcell and layer, each naming the next layer up or down in
+        # its gcell as the layer of its via
+        $net clearGuides
+        dict for {cell_key layers} $cells {
+            lassign [split $cell_key ,] gx gy
+            set names [lsort [dict keys $layers]]
+            set rect  [odb::Rect x [expr {$gx * $gcell}] [expr {$gy * $gcell}] \
+                           [expr {min(($gx + 1) * $gcell, $die_x)}] [expr {min(($gy + 1) * $gcell, $die_y)}]]
+            foreach layer $names {
+                set index [lsearch $names $layer]
+                set via   [lindex $names [expr {$index + 1 < [llength $names] ? $index + 1 : max(0, $index - 1)}]]
+                set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0]
+                if {[dict exists $pin_cells $cell_key]} {
+                    $guide setIsConnectedToTerm 1
+                }
+            }
+        }
+    }
+    return $moved_nets
+}
+
+# ------------------------------------------------------------------------------
+# Late registers
+# ------------------------------------------------------------------------------
+
+# Driver of the net on a clock pin
+proc clock_driver {pin} {
+    set net [get_nets -of_objects $pin]
+    get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
+}
+
+# The size of one buffer that brings the given registers in most, left in
+# place; returns the buffer, its new and its old size when it changed
+proc size_for_late {name pins sizes report} {
+    set inst     [[ord::get_db_block] findInst $name]
+    set original [[$inst getMaster] getName]
+    set latest   {}
+    foreach size [concat $original $sizes] {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        dict set latest $size [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    }
+    set best $original
+    dict for {size arrival} $latest {
+        if {$arrival < [dict get $latest $best] - 0.5} {
+            set best $size
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts $report [format "%-36s %3d late, %-22s %6.1f ps, %-22s %6.1f ps" $name [llength $pins] \
+                      $original [dict get $latest $original] $best [dict get $latest $best]]
+    if {$best ne $original} {
+        return [list $inst $best $original]
+    }
+    return {}
+}
+
+# The core_clk registers later than the mean arrival by more than the limit
+# sit at the far ends of the tree, and the port registers of the fabric return
+# edge are among them. Every buffer above them is upsized, from the root down,
+# to the size that brings its late registers in most, and the sizes are left
+# in place. Returns the swaps made.
+proc bring_in_late_registers {limit sizes report} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+        set ref [get_property [$pin instance] ref_name]
+        if {[string match ICG* $ref] || [string match fakeram* $ref]} continue
+        lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+
+    # Buffers above each late register, by depth from the root
+    set above {}
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        if {$arrival - $mean <= $limit} continue
+        set path {}
+        set driver [clock_driver $pin]
+        while {[llength $driver] == 1 && [string match BUF* [get_property $driver ref_name]]} {
+            set path [linsert $path 0 [get_full_name $driver]]
+            set driver [clock_driver [get_pins -of_objects $driver -filter "direction == input"]]
+        }
+        set depth 0
+        foreach name $path {
+            dict lappend above $depth,$name $pin
+            incr depth
+        }
+    }
+
+    puts $report [format "core_clk mean arrival %.1f ps, limit %.1f ps past it, %d buffers above late registers" \
+                      $mean $limit [dict size $above]]
+    set swaps {}
+    foreach key [lsort -dictionary [dict keys $above]] {
+        set name [lindex [split $key ,] 1]
+        set swap [size_for_late $name [dict get $above $key] $sizes $report]
+        if {[llength $swap] > 0} {
+            lappend swaps $swap
+        }
+    }
+    return $swaps
 }

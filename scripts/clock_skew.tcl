@@ -10,8 +10,9 @@
 set insertion_limit     350.0
 set skew_limit          80.0
 set port_register_limit 40.0
-set sram_early_min      40.0
-set sram_early_max      60.0
+# SRAM clock lead bounds by corner, from hold at the SRAM inputs at FF and
+# setup on them at SS
+set sram_lead_bounds    {SS {0.0 240.0} TT {0.0 240.0} FF {10.0 240.0}}
 
 if {[catch {
     foreach name {CHECK_DB CHECK_CORNER FLOW_DIR PLATFORM_DIR SDC_FUNC} {
@@ -326,6 +327,7 @@ foreach clock [all_clocks] {
         info_line "$clock_name SRAM clock offset: no SRAMs"
         continue
     }
+    lassign [dict get $sram_lead_bounds $corner] sram_early_min sram_early_max
     set outside {}
     set offsets {}
     foreach sram_pin $sram_pins {
