@@ -849,7 +849,7 @@ buffer that brings it nearest. The other SRAMs keep their buffers, because
 each change loads the tree net that the buffer hangs on. The two bank 5
 macros hang on the branch that also clocks the port registers of the fabric
 return edge, and moving their buffers up that branch on the routed block
-made those registers 13 ps later (Runs 14 to 20: Clock Closure).
+made those registers 13 ps later (Runs 14 to 18: Clock Closure, in runs/clock_closure.rst).
 
 10. Timing Budgets
 ==================

@@ -31,6 +31,11 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 11    2026-12-20  detailed route  +54.7        0          +11.1     43           0           --               routing_closure.rst
 12    2026-12-21  sign-off        +74.7        --         +9.7      43           0           8,428            routing_closure.rst
 13    2026-12-21  detailed route  +55.2        0          +10.4     42           0           --               routing_closure.rst
+14    2026-12-21  detailed route  +53.6        0          +11.5     0            0           --               clock_closure.rst
+15    2026-12-21  clock tree      +42.1        0          +7.5      --           --          --               clock_closure.rst
+16    2026-12-21  detailed route  +40.3        0          +13.9     0            78          --               clock_closure.rst
+17    2026-12-21  detailed route  +63.3        0          +11.5     48           0           --               clock_closure.rst
+18    2026-12-21  detailed route  +56.4        0          +14.4     48           0           --               clock_closure.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -48,6 +53,12 @@ cell area is that of the standard cells. Run 12 is make signoff on a clean
 clone, and its layout is the same as run 11's. Run 13 tried a tighter skew
 target for the tree and failed: the insertion delay rose to 363.4 ps at SS,
 so the change was not kept.
+
+Runs 14 to 18 are the flow's own timing after the second ECO round, except
+run 15, which was stopped after the clock tree stage and gives that stage's
+timing. Run 14 changed the macro grid before placement, and the sign-off
+command's ir check alone ran on it. Run 16's DRC count is the detailed
+router's violations left after its last pass.
 
 runs/signoff.csv holds the main figures of run 12. It is written by the
 sign-off command's --record option, and its record check compares later
