@@ -605,6 +605,8 @@ about 1,700 um2 of the core.
 The RTL and the outline are frozen at commit fc6d6da. The outline is the one
 that the floorplan stage derived in run 12 from the synthesized cell area of
 the frozen RTL (section 6), and its figures are given in the following table.
+The RTL has not changed since, and the testbench gained one phase of its
+latency run (Breccia-IBR Verification, section 8).
 
 ====================  ====================================================
 Figure                Run 12
@@ -616,7 +618,9 @@ starting utilization  46.03% at the floorplan
 ====================  ====================================================
 
 The locked limits carry the die area as a sign-off goal of 84,430 to
-84,442 um2. The goal was added after run 12, so run 12 did not check it.
+84,442 um2. The goal was added after run 12, so run 12 did not check it. The
+floorplan stage now takes the die as fixed settings, and run 19 met the goal
+with 84,435.8 um2 at the same 46.03% starting utilization.
 
 7.1 Regions
 -----------

@@ -119,19 +119,23 @@ covers it and whether that has run and passes on the design as built.
      - Port registers lie within 40 ps of their clock's mean arrival at every
        corner.
      - skew script on the routed layout with the flow's SPEF (run 12: 41.0
-       ps at SS, which stays open, and 39.6 ps at TT). Sign-off's own port
-       register bar of 55.6 ps passes with 39.5 ps.
+       ps at SS and 39.6 ps at TT; run 19: 36.4 ps at SS, 38.7 ps at TT and
+       40.7 ps at FF, which stays open). Sign-off's own port register bar of
+       55.6 ps passes with 39.5 ps (run 19).
    * - R12
      - medium
      - The 5,458 SRAM input pins each need about 63 ps of hold at the fast
        corner, which would take 22,000 to 27,000 hold buffers.
-     - The SRAM clock pins are clocked 40 to 60 ps ahead of the registers
-       that drive them, as a designed offset reported apart from the register
-       skew.
+     - The SRAM clock pins are clocked ahead of the registers that drive
+       them, as a designed offset reported apart from the register skew,
+       within bounds derived per corner in the Design Specification,
+       section 9.1.
      - hold buffer count of the clock tree runs (run 5: 3,070 at the tree
        and 7,269 after routing; run 12: 2,782 at the tree and 5,414 after
-       routing). The SRAM lead of run 12 is 32.8 to 67.6 ps at SS, 16.6 to
-       56.5 ps at TT and 7.9 to 51.7 ps at FF, which stays open.
+       routing; run 19: 79 hold buffers on SRAM inputs in the final
+       netlist). The SRAM lead of run 19 is 32.0 to 90.4 ps at SS, 16.1 to
+       68.2 ps at TT and 7.6 to 60.7 ps at FF, where bank 5's high macro
+       stays under its 10 ps bound and open.
    * - R13
      - low
      - The unit estimates add up to 40,000 cells at synthesis, while NUM_REQ

@@ -317,15 +317,14 @@ resets are not run either.
 
 The sign-off command's coverage check measures the lines and branches of the
 RTL that the runs of section 5 reach, against 90% of each. It runs in CI with
-the bench and mutants checks. The clean-checkout sign-off run (run 12) gave
+the bench and mutants checks. The clean-checkout sign-off run of run 12 gave
 100% of lines and 99.5% of branches, and 90% of the 30 general mutants and
 all 20 control mutants caught, against bars of 85% and 70%.
 
 After the ID reuse phase was added to the latency run (commit 6934cb4), the
-mutants check was run alone on that commit with signoff run
-signoff/breccia_ibr.toml --only mutants -j 4. It passed in 256 s, with 28 of
-the 30 general mutants (93%) and all 20 control mutants caught. The
-survivors were mutants 6 and 20. The coverage check was not run again.
+clean-checkout sign-off run of release 1.0 (run 19) gave 100% of lines and
+99.5% of branches, and 28 of the 30 general mutants (93%) and all 20 control
+mutants caught. The survivors are mutants 6 and 20.
 
 The mutants check inserts one fault at a time into the RTL and repeats the
 runs of section 5 on it. A mutant is caught when a run fails or hangs. The survivors analysed so far are listed in the following

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================
-Runs 14 to 18: Clock Closure
+Runs 14 to 20: Clock Closure
 ============================
 
 1. Purpose
@@ -147,20 +147,20 @@ share of the drop from the signed-off figure.
 ==========
 
 The following table gives the project's own clock checks on the routed
-runs, at SS, with the flow's SPEF.
+runs, with the flow's SPEF.
 
-===================================  ==========  ==========  ==========
-Figure                               Run 12      Run 17      Run 18
-===================================  ==========  ==========  ==========
-core_clk insertion, max, SS          315.8 ps    330.5 ps    309.7 ps
-core_clk register skew, SS           74.1 ps     87.7 ps     67.5 ps
-port registers, worst, SS            41.0 ps     54.1 ps     36.4 ps
-port registers, worst, TT            39.6 ps     55.2 ps     38.7 ps
-port registers, worst, FF            39.5 ps     57.4 ps     40.7 ps
-SRAM lead, least, FF                 7.9 ps      18.2 ps     7.6 ps
-clock trunk below M5                 121.9 um    27.3 um     30.8 um
-hold buffers                         6,141       6,492       6,527
-===================================  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ==========
+Figure                               Run 12      Run 17      Run 18      Run 20
+===================================  ==========  ==========  ==========  ==========
+core_clk insertion, max, SS          315.8 ps    330.5 ps    309.7 ps    317.0 ps
+core_clk register skew, SS           74.1 ps     87.7 ps     67.5 ps     74.6 ps
+port registers, worst, SS            41.0 ps     54.1 ps     36.4 ps     35.7 ps
+port registers, worst, TT            39.6 ps     55.2 ps     38.7 ps     38.0 ps
+port registers, worst, FF            39.5 ps     57.4 ps     40.7 ps     39.9 ps
+SRAM lead, least, FF                 7.9 ps      18.2 ps     7.6 ps      8.8 ps
+clock trunk below M5                 121.9 um    27.3 um     30.8 um     14.7 um
+hold buffers                         6,141       6,492       6,527       6,574
+===================================  ==========  ==========  ==========  ==========
 
 Run 18 keeps the tree within its insertion and skew targets at every corner
 and both domains, and the port registers within 40 ps at SS and TT. Three
@@ -168,6 +168,20 @@ of them are 40.7 ps from the mean at FF, and bank 5's high macro leads its
 registers by 7.6 ps at FF, while the ECO round had timed it at 11.7 ps on the
 first round's wires with a sample of its registers. Both stay in
 signoff/pending, as does the trunk wire.
+
+Run 19 is make signoff on a clean clone at the code of run 18, and its
+layout is the same as run 18's, byte for byte (Release 1.0, in
+runs/release.rst). Run 20 took the gates whose output side was taken one step
+further: the tree stage now also tries the rows above and below the gate,
+with the buffer's input over the gate's output pin. 258 buffers were then
+placed against their drivers and 7 found no site, against 242 and 23. The
+trunk wire fell to 15 segments and 14.7 um (6 gate nets, 4 leaf nets into
+gates, 3 buffer nets and the core_clk pin's 2), and the changed placement
+brought the port registers to 35.7 ps at SS, 38.0 ps at TT and 39.9 ps at FF,
+within the 40 ps at every corner, with insertion 317.0 ps and skew 74.6 ps at
+SS. Bank 5's high macro leads by 8.8 ps at FF, still under 10 ps. Run 20 was
+made after run 19's sign-off had started, so it is not part of release 1.0
+and has not been through the sign-off command.
 
 Hold buffers are counted by name in the final netlist (the final stage's
 hold_buffers.rpt). In run 12, 3,245 of them pad input ports to their
