@@ -268,6 +268,15 @@ proc box_overlaps {x1 y1 x2 y2 held skipped} {
     return 0
 }
 
+proc row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            return $row
+        }
+    }
+    return ""
+}
+
 proc inside_row {x1 y1 x2 y2} {
     global row_boxes
     foreach box $row_boxes {
@@ -307,22 +316,44 @@ proc pair_clock_buffers {driver_pattern report} {
         set distance [expr {abs([$driver_box xMax] - [$load_box xMin]) + abs([$driver_box yMin] - [$load_box yMin])}]
         if {$distance > $pair_limit && ![string match ICG* $master]} continue
 
-        # Output on the east side unless the driver is mirrored
+        # Beside the output on the driver's row, the east side unless the
+        # driver is mirrored, else in the row above or below with the load's
+        # input over the output pin
         set orient [$driver getOrient]
         set width  [[$load getMaster] getWidth]
+        set height [[$load getMaster] getHeight]
         if {$orient in {R0 MX}} {
-            set x [$driver_box xMax]
+            set spots [list [list [$driver_box xMax] [$driver_box yMin] $orient]]
         } else {
-            set x [expr {[$driver_box xMin] - $width}]
+            set spots [list [list [expr {[$driver_box xMin] - $width}] [$driver_box yMin] $orient]]
         }
-        set y  [$driver_box yMin]
-        set x2 [expr {$x + $width}]
-        set y2 [expr {$y + [[$load getMaster] getHeight]}]
-        if {![inside_row $x $y $x2 $y2] || [box_overlaps $x $y $x2 $y2 $held [list [$load getName] [$driver getName]]]} {
+        set output_x [[$output getBBox] xCenter]
+        set input_x  [[[[$load getMaster] findMTerm A] getBBox] xCenter]
+        foreach y [list [expr {[$driver_box yMin] + $height}] [expr {[$driver_box yMin] - $height}]] {
+            set row [row_at $y]
+            if {$row eq ""} continue
+            set row_orient [$row getOrient]
+            set offset [expr {$row_orient in {R0 MX} ? $input_x : $width - $input_x}]
+            set x0   [lindex [$row getOrigin] 0]
+            set site [$row getSpacing]
+            set x    [expr {$x0 + round(($output_x - $offset - $x0) / double($site)) * $site}]
+            lappend spots [list $x $y $row_orient]
+        }
+        set placed 0
+        foreach spot $spots {
+            lassign $spot x y spot_orient
+            set x2 [expr {$x + $width}]
+            set y2 [expr {$y + $height}]
+            if {[inside_row $x $y $x2 $y2] && ![box_overlaps $x $y $x2 $y2 $held [list [$load getName] [$driver getName]]]} {
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
             puts $report "kept   [$load getName] after [$driver getName]: no free site"
             continue
         }
-        $load setOrient $orient
+        $load setOrient $spot_orient
         $load setLocation $x $y
         $load setPlacementStatus FIRM
         if {![$driver isFixed]} {
