@@ -551,8 +551,8 @@ SPEF view and compares 24 ports with the model: three inputs and three outputs
 on each edge. It fails when a model arc differs from the block by more than
 5 ps or 1%, whichever is larger.
 
-The following table gives the results of both checks on the views of run 12's
-layout.
+The following table gives the results of both checks on the views of run
+19's layout, the layout of release 1.0, in make signoff.
 
 =========================  ==================================================
 Item                       Result
@@ -561,7 +561,7 @@ keep-out, M1 to M7         no obstruction over it
 reserved M7 tracks         0 of 1606 blocked
 signal ports               1447 checked, no fault
 supply pins                VDD and VSS on M9 only
-model arcs, SS             24 ports, largest difference 0.7 ps
-model arcs, TT             24 ports, largest difference 0.5 ps
-model arcs, FF             24 ports, largest difference 0.5 ps
+model arcs, SS             24 ports, largest difference 0.8 ps
+model arcs, TT             24 ports, largest difference 0.8 ps
+model arcs, FF             24 ports, largest difference 0.6 ps
 =========================  ==================================================
