@@ -38,6 +38,7 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 18    2026-12-21  detailed route  +56.4        0          +14.4     48           0           --               clock_closure.rst
 19    2026-12-21  sign-off        +68.7        --         +10.2     48           0           8,492            release.rst
 20    2026-12-21  detailed route  +65.8        0          +12.8     38           0           --               clock_closure.rst
+21    2026-12-21  sign-off        +68.7        --         +10.2     --           0           8,492            release.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -63,7 +64,8 @@ command's ir check alone ran on it. Run 16's DRC count is the detailed
 router's violations left after its last pass.
 
 Run 19 is make signoff on a clean clone for release 1.0, and its layout is
-the same as run 18's. Run 20 was made after run 19's layout, on the code that
+the same as run 18's. Run 21 is the sign-off command's release run on run
+19's build. Run 20 was made after run 19's layout, on the code that
 follows release 1.0.
 
 runs/signoff.csv holds the main figures of run 19. It is written by the

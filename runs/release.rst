@@ -107,4 +107,17 @@ functional mode too, so the hold repair's 2 ps margin is what is left.
 4. Release Run (Run 21)
 =======================
 
-Run 21 is recorded here once it ends.
+Run 21 is ``signoff run signoff/breccia_ibr.toml --release -j 8`` on run 19's
+build at commit 3966a9a, with the release bars. It took 86 minutes and ended
+as follows.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 19's (setup +68.7 ps, hold +10.2 ps, IR drop 2.74%,
+power 193.6 mW), and the record check, which was not applicable in run 19,
+passed against the figures that run 19 recorded. The sign-off command does
+not run the project's own checks, so the three that fail on this layout
+(section 2) are not part of its verdict, and the block is not signed off.
