@@ -101,9 +101,15 @@ set_output_delay {*}$core_outside   -min 0                               [get_po
 
 # Register groups of the two FIFOs of the walker link, by instance path
 set fifo_pointers   [get_cells -hierarchical {*_fifo.write_gray_q* *_fifo.read_gray_q*}]
-set fifo_sync_first [get_cells -hierarchical {*_fifo.u_*_sync.first_q*}]
 set fifo_entries    [get_cells -hierarchical {*_fifo.g_entry*entry_q*}]
-set fifo_heads      [get_cells -hierarchical {*_fifo.read_data*}]
+
+# The exceptions end on the data pins of the synchronizers' first stages and of
+# the head registers, never on a register as a whole: a register given to -to
+# covers its scan input too, and the scan stitch joins pointer registers to
+# first stages, and entries to heads, within one clock. Those scan connections
+# keep their setup and hold checks.
+set fifo_sync_first [get_pins -hierarchical {*_fifo.u_*_sync.first_q*/D}]
+set fifo_heads      [get_pins -hierarchical {*_fifo.read_data*/D}]
 
 # Gray pointers cross only into a synchronizer's first stage. The bound of one
 # core_clk period, clock latency aside, keeps every bit of a pointer within one
