@@ -108,6 +108,20 @@ expect clock_skew_flop_on_port 1 '^clock_skew: FAIL FF core_clk: no clock tree' 
     env CHECK_DB=$cases/clock_skew_flop_on_port.def CHECK_SDC=$cases/clock_skew_unbalanced.sdc CHECK_CORNER=FF \
     openroad -exit scripts/clock_skew.tcl
 
+# Two SRAMs, one behind a register alone and one behind four buffers
+short_paths=$cases_dir/sram_lead_short_path_FF.txt
+expect sram_paths_short_path 0 \
+    '^sram_paths: INFO FF ram_short +d_min +38\.5 ps' \
+    '^sram_paths: PASS FF 2 SRAMs measured' -- \
+    env CHECK_PLACED_DB=$cases/sram_lead_short_path.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=FF \
+    CHECK_SRAM_PATHS=$short_paths openroad -exit scripts/sram_paths.tcl
+expect sram_paths_port_only 2 '^sram_paths: FAIL cannot run: ram_port: no register drives an input' -- \
+    env CHECK_PLACED_DB=$cases/sram_lead_port_only.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=FF \
+    CHECK_SRAM_PATHS=$cases_dir/sram_lead_port_only_FF.txt openroad -exit scripts/sram_paths.tcl
+expect sram_paths_missing_layout 2 '^sram_paths: FAIL cannot run: .*no_such_layout\.def is missing' -- \
+    env CHECK_PLACED_DB=$cases/no_such_layout.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=FF \
+    CHECK_SRAM_PATHS=$cases_dir/no_such_layout_FF.txt openroad -exit scripts/sram_paths.tcl
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
