@@ -253,9 +253,11 @@ PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-s
 CHECKS_FILE     = scripts/checks.mk
 # The skew script reads the last ECO round's SPEF. OpenROAD's own extraction
 # of the final DEF gave about a third less clock delay than sign-off's
-# parasitics of the same layout, and the flow's SPEF came within 2%.
+# parasitics of the same layout, and the flow's SPEF came within 2%. The SRAM
+# input paths that bound the SRAM clock lead are timed on the place stage's
+# DEF, ahead of the clock tree and hold repair.
 CHECK_SETTINGS  = CHECK_STAGE=final CHECK_CHAINS=$(FLOW_DIR)/stitch/chains.txt \
-                  CHECK_SPEF=$(FLOW_DIR)/eco2/eco2.spef
+                  CHECK_SPEF=$(FLOW_DIR)/eco2/eco2.spef CHECK_PLACED_DB=$(FLOW_DIR)/place/place.def
 
 # Every level is rebuilt as needed, then sign-off and the project's own checks
 # run, which the Makefile takes from $(CHECKS_FILE). All of them run before

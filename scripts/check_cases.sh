@@ -108,13 +108,25 @@ expect clock_skew_flop_on_port 1 '^clock_skew: FAIL FF core_clk: no clock tree' 
     env CHECK_DB=$cases/clock_skew_flop_on_port.def CHECK_SDC=$cases/clock_skew_unbalanced.sdc CHECK_CORNER=FF \
     openroad -exit scripts/clock_skew.tcl
 
-# Two SRAMs, one behind a register alone and one behind four buffers
+# Two SRAMs with the same lead, one behind a register alone and one behind four
+# buffers. Only the first must fail, on its own bound.
 short_paths=$cases_dir/sram_lead_short_path_FF.txt
 expect sram_paths_short_path 0 \
     '^sram_paths: INFO FF ram_short +d_min +38\.5 ps' \
     '^sram_paths: PASS FF 2 SRAMs measured' -- \
     env CHECK_PLACED_DB=$cases/sram_lead_short_path.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=FF \
     CHECK_SRAM_PATHS=$short_paths openroad -exit scripts/sram_paths.tcl
+expect clock_skew_sram_short_path 1 \
+    '^clock_skew: FAIL FF core_clk SRAM ram_short: lead 9\.3 ps .* bounds 21\.4 to 240 ps' \
+    '^clock_skew: PASS FF core_clk SRAM ram_long: lead 8\.3 ps .* bounds 0\.0 to 240 ps' -- \
+    env CHECK_DB=$cases/sram_lead_short_path.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=FF \
+    CHECK_SRAM_PATHS=$short_paths openroad -exit scripts/clock_skew.tcl
+expect clock_skew_sram_paths_missing 2 '^clock_skew: FAIL cannot run: .*no_such_paths\.txt is missing' -- \
+    env CHECK_DB=$cases/sram_lead_short_path.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=FF \
+    CHECK_SRAM_PATHS=$cases_dir/no_such_paths.txt openroad -exit scripts/clock_skew.tcl
+expect clock_skew_sram_paths_other_corner 2 '^clock_skew: FAIL cannot run: .* at another corner than SS' -- \
+    env CHECK_DB=$cases/sram_lead_short_path.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=SS \
+    CHECK_SRAM_PATHS=$short_paths openroad -exit scripts/clock_skew.tcl
 expect sram_paths_port_only 2 '^sram_paths: FAIL cannot run: ram_port: no register drives an input' -- \
     env CHECK_PLACED_DB=$cases/sram_lead_port_only.def CHECK_SDC=$cases/sram_lead_short_path.sdc CHECK_CORNER=FF \
     CHECK_SRAM_PATHS=$cases_dir/sram_lead_port_only_FF.txt openroad -exit scripts/sram_paths.tcl

@@ -9,6 +9,7 @@ CHECK_DB      ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).v
 CHECK_CHAINS  ?= $(FLOW_DIR)/$(CHECK_STAGE)/chains.txt
 CHECK_SPEF    ?=
+CHECK_PLACED_DB ?= $(FLOW_DIR)/place/place.def
 SKEW_CORNERS  ?= SS TT FF
 
 .PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
@@ -49,13 +50,21 @@ vt-share:
 manufacturability:
 	$(call run_layout_check,CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=scripts/check_settings.tcl,scripts/manufacturability.tcl,$(CHECKS_DIR)/manufacturability.log,manufacturability)
 
-# One session for each corner. Every corner runs before the target fails.
+# Two sessions for each corner. The first times each SRAM's shortest input
+# path on the placed netlist, which sets the SRAM's least clock lead in the
+# second. Every corner runs before the target fails.
 clock-skew:
 	mkdir -p $(CHECKS_DIR)/clock_skew
 	failed=0; for corner in $(SKEW_CORNERS); do \
+	    paths=$(CHECKS_DIR)/clock_skew/sram_paths_$$corner.txt; rm -f $$paths; \
+	    log=$(CHECKS_DIR)/clock_skew/sram_paths_$$corner.log; status=0; \
+	    CHECK_PLACED_DB=$(CHECK_PLACED_DB) CHECK_CORNER=$$corner CHECK_SRAM_PATHS=$$paths \
+	        openroad -threads 4 -exit scripts/sram_paths.tcl > $$log 2>&1 || status=$$?; \
+	    grep '^sram_paths:' $$log || { tail -20 $$log; status=2; }; \
+	    test $$status -eq 0 || failed=1; \
 	    log=$(CHECKS_DIR)/clock_skew/$$corner.log; status=0; \
-	    CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner \
-	        openroad -exit scripts/clock_skew.tcl > $$log 2>&1 || status=$$?; \
+	    CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_SRAM_PATHS=$$paths \
+	        openroad -threads 4 -exit scripts/clock_skew.tcl > $$log 2>&1 || status=$$?; \
 	    grep '^clock_skew:' $$log || { tail -20 $$log; status=2; }; \
 	    test $$status -eq 0 || failed=1; \
 	done; exit $$failed

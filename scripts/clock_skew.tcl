@@ -3,16 +3,17 @@
 # ==============================================================================
 
 # openroad -exit scripts/clock_skew.tcl, with CHECK_DB naming a DEF (or an ODB
-# that OpenROAD wrote), CHECK_CORNER one of SS, TT and FF, and optionally
-# CHECK_SDC (default SDC_FUNC) and CHECK_SPEF. Exits 1 on a miss, no clock
-# tree included, and 2 when it cannot run.
+# that OpenROAD wrote), CHECK_CORNER one of SS, TT and FF, CHECK_SRAM_PATHS
+# naming the corner's file from sram_paths.tcl when the block has SRAMs, and
+# optionally CHECK_SDC (default SDC_FUNC) and CHECK_SPEF. Exits 1 on a miss,
+# no clock tree included, and 2 when it cannot run.
 
 set insertion_limit     350.0
 set skew_limit          80.0
 set port_register_limit 40.0
-# SRAM clock lead bounds by corner, from hold at the SRAM inputs at FF and
-# setup on them at SS
-set sram_lead_bounds    {SS {0.0 240.0} TT {0.0 240.0} FF {10.0 240.0}}
+# Most SRAM clock lead by corner, from setup on the SRAM inputs at SS. The
+# least is each SRAM's own, from hold on its shortest input path.
+set sram_lead_limits    {SS 240.0 TT 240.0 FF 240.0}
 
 if {[catch {
     foreach name {CHECK_DB CHECK_CORNER FLOW_DIR PLATFORM_DIR SDC_FUNC} {
@@ -52,6 +53,59 @@ if {[catch {
         read_liberty $lib
     }
     set block [ord::get_db_block]
+
+    # Shortest input path of each SRAM at this corner, on the placed netlist
+    set sram_names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend sram_names [$inst getName] }
+    }
+    array set sram_path {}
+    if {[llength $sram_names] > 0} {
+        if {![info exists ::env(CHECK_SRAM_PATHS)] || $::env(CHECK_SRAM_PATHS) eq ""} {
+            error "CHECK_SRAM_PATHS is not set, and the block has [llength $sram_names] SRAMs"
+        }
+        set paths_file $::env(CHECK_SRAM_PATHS)
+        if {![file isfile $paths_file]} { error "$paths_file is missing" }
+        set channel [open $paths_file]
+        set lines [split [read -nonewline $channel] \n]
+        close $channel
+        set paths_source ""
+        foreach line $lines {
+            if {[catch {llength $line} count] || $count % 2 != 0} {
+                error "unparsed line in $paths_file: $line"
+            }
+            set fields [lrange $line 2 end]
+            switch [lindex $line 0] {
+                database {
+                    set paths_source [lindex $line 1]
+                }
+                sram {
+                    set name [lindex $line 1]
+                    if {$name ni $sram_names} { error "$paths_file names $name, which is no SRAM of this block" }
+                    if {[info exists sram_path($name)]} { error "$paths_file gives $name twice" }
+                    if {![dict exists $fields corner] || [dict get $fields corner] ne $corner} {
+                        error "$paths_file gives $name at another corner than $corner"
+                    }
+                    foreach key {pin register d_min arrival required} {
+                        if {![dict exists $fields $key]} { error "no $key for $name in $paths_file" }
+                    }
+                    foreach key {d_min arrival required} {
+                        if {![string is double -strict [dict get $fields $key]]} {
+                            error "unparsed $key of $name in $paths_file"
+                        }
+                    }
+                    set sram_path($name) $fields
+                }
+                default {
+                    error "unparsed line in $paths_file: $line"
+                }
+            }
+        }
+        if {$paths_source eq ""} { error "$paths_file names no database" }
+        foreach name $sram_names {
+            if {![info exists sram_path($name)]} { error "$paths_file has no path into $name" }
+        }
+    }
 } message]} {
     puts "clock_skew: FAIL cannot run: $message"
     exit 2
@@ -324,14 +378,20 @@ foreach clock [all_clocks] {
     # SRAM clock pins against the registers that drive their inputs, a
     # designed offset reported apart from the register skew
     if {[llength $sram_pins] == 0} {
-        info_line "$clock_name SRAM clock offset: no SRAMs"
+        info_line "$clock_name SRAM clock lead: no SRAMs"
         continue
     }
-    lassign [dict get $sram_lead_bounds $corner] sram_early_min sram_early_max
-    set outside {}
-    set offsets {}
+
+    # The least lead of an SRAM is t_hold + u_h - 0.95 d_min of its own
+    # shortest input path, which is that path's hold miss with ideal clocks.
+    # It is held at 0 or more, so that no SRAM is clocked after its registers.
+    info_line "$clock_name SRAM input paths from $paths_source"
+    set most [dict get $sram_lead_limits $corner]
+    set outside 0
+    set leads {}
     foreach sram_pin $sram_pins {
         set sram [$sram_pin instance]
+        set name [[sta::sta_to_db_inst $sram] getName]
         set inputs [lmap pin [get_pins -of_objects $sram -filter "direction == input"] {
             if {$pin eq $sram_pin} continue
             set pin
@@ -339,27 +399,28 @@ foreach clock [all_clocks] {
         set driver_arrivals {}
         foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
             if {[get_property $pin is_port]} continue
-            set name [get_full_name [$pin instance]]
-            if {[info exists register_arrival($name)]} { lappend driver_arrivals $register_arrival($name) }
+            set driver [get_full_name [$pin instance]]
+            if {[info exists register_arrival($driver)]} { lappend driver_arrivals $register_arrival($driver) }
         }
         if {[llength $driver_arrivals] == 0} {
-            lappend outside [list -inf "[get_full_name $sram]: no driving register"]
+            result 0 "$clock_name SRAM $name: no driving register"
+            incr outside
             continue
         }
-        set early [expr {[mean $driver_arrivals] - [arrival $sram_pin]}]
-        lappend offsets $early
-        if {$early < $sram_early_min || $early > $sram_early_max} {
-            lappend outside [list $early [format "%s: %.1f ps early against %d registers" \
-                [get_full_name $sram] $early [llength $driver_arrivals]]]
-        }
+        set lead [expr {[mean $driver_arrivals] - [arrival $sram_pin]}]
+        lappend leads $lead
+        set path $sram_path($name)
+        set least [expr {max(0.0, [dict get $path required] - [dict get $path arrival])}]
+        set passed [expr {$lead >= $least && $lead <= $most}]
+        if {!$passed} { incr outside }
+        result $passed [format \
+            "%s SRAM %s: lead %.1f ps against %d registers, bounds %.1f to %.0f ps, d_min %.1f ps (%s from %s)" \
+            $clock_name $name $lead [llength $driver_arrivals] $least $most \
+            [dict get $path d_min] [dict get $path pin] [dict get $path register]]
     }
-    set span [expr {[llength $offsets] ? [format "%.1f to %.1f ps early" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]] : "none measured"}]
-    result [expr {[llength $outside] == 0}] [format \
-        "%s SRAM clock offset: %d of %d SRAMs outside %.0f to %.0f ps early, %s" \
-        $clock_name [llength $outside] [llength $sram_pins] $sram_early_min $sram_early_max $span]
-    foreach miss [lrange [lsort -real -index 0 $outside] 0 4] {
-        puts "clock_skew:      [lindex $miss 1]"
-    }
+    set span [expr {[llength $leads] ? [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] : "none measured"}]
+    info_line [format "%s SRAM clock lead: %d of %d SRAMs outside their own bounds, leads %s" \
+        $clock_name $outside [llength $sram_pins] $span]
 }
 
 } message]} {
