@@ -817,43 +817,69 @@ apart from the register skew. It gives the read paths out of the macros that
 much more time and takes it from the paths into them.
 
 The lead is bounded by hold at the SRAM inputs at FF and by setup on the same
-paths at SS. With the shortest register-to-SRAM path d_min and the longest
-d_max, the hold uncertainty u_h (8 ps), the setup uncertainty u_s (30 ps),
-the early derate of 0.95 and the period T (1111 ps), the bounds are
+paths at SS. With d_min the shortest register-to-SRAM path of the macro
+itself, d_max the longest of any macro, the hold uncertainty u_h (8 ps), the
+setup uncertainty u_s (30 ps), the early derate of 0.95 and the period T
+(1111 ps), the bounds are
 
-- L >= t_hold + u_h - 0.95 d_min, so that the shortest path needs no hold
-  buffer when its register is clocked at the mean, and
+- L >= t_hold + u_h - 0.95 d_min, so that the macro's shortest input path
+  needs no hold buffer when its register is clocked at the mean, and
 - L <= T - u_s - t_setup - d_max, so that the longest path meets setup.
 
-The shortest path is a register and an inverter into a replay payload macro,
-with d_min of 52.1 ps at FF (placed netlist of run 12, ideal clocks). The
-longest is the victim select into the tag write data, with d_max of 790 ps
-at SS (routed block of run 12, derate included). Both SRAM checks are 50 ps.
-The lower bound is 8.5 ps at FF and negative at TT and SS, where the lead is
-held at 0 or more so that no SRAM is clocked after its registers. The upper
-bound is 241 ps at SS and larger at the faster corners, where the SS figure
-is kept. The bounds that the skew script applies are given in the following
-table.
+The lower bound is therefore each macro's own. Its d_min is timed at each
+corner on the placed netlist, ahead of the clock tree and hold repair, from
+the registers of the macro's clock (the place stage's database with ideal
+clocks, the place stage's parasitic estimates and the functional
+constraints). The hold slack of that path is then 0.95 d_min - t_hold - u_h,
+and the bound is its negative, held at 0 or more so that no SRAM is clocked
+after its registers. The skew script prints d_min, both bounds and the lead
+of every macro and fails each macro outside its own bounds. It cannot run
+without the shortest paths of its corner.
 
-======  ===========  ===========
-Corner  Lead, least  Lead, most
-======  ===========  ===========
-SS      0 ps         240 ps
-TT      0 ps         240 ps
-FF      10 ps        240 ps
-======  ===========  ===========
+Both SRAM checks are 50 ps. The longest path is the victim select into the
+tag write data, with d_max of 790 ps at SS (routed block of run 12, derate
+included). The upper bound is 241 ps at SS and larger at the faster corners,
+where the SS figure is kept. The bounds that the skew script applies are
+given in the following table.
+
+======  =======================================  ===========
+Corner  Lead, least                              Lead, most
+======  =======================================  ===========
+SS      per macro, t_hold + u_h - 0.95 d_min     240 ps
+TT      per macro, t_hold + u_h - 0.95 d_min     240 ps
+FF      per macro, t_hold + u_h - 0.95 d_min     240 ps
+======  =======================================  ===========
+
+The shortest input paths at FF on the place stage's database of a rebuild of
+the layout after release 1.0 are given in the following table, with the
+least lead that each gives. At TT and SS every least lead of that database
+is 0 (d_min of 76.6 ps and more at TT).
+
+=========================  ======  ======================  ==============
+Macros                     Count   d_min at FF             Least lead, FF
+=========================  ======  ======================  ==============
+replay payload             2       54.9 ps, 63.0 ps        5.9 ps, 0 ps
+completion header store    2       56.0 ps, 101.7 ps       4.8 ps, 0 ps
+reassembly banks           16      69.9 ps to 148.5 ps     0 ps
+translation tags           4       69.9 ps to 111.8 ps     0 ps
+=========================  ======  ======================  ==============
+
+The shortest path into a replay payload macro is a register and an inverter.
+Bank 5's high macro (u_reasm.u_bank5_hi.u_ram) has a d_min of 91.0 ps at FF,
+so its least lead is 0.
 
 A lead made of cell delays shrinks with the corner, by about a quarter at TT
 and by nearly half at FF. The tree aims at 53 ps at SS, which gives about
 30 ps at FF, and the tree stage chooses each SRAM's level for that aim on
 placement estimates. Each ECO round then times every SRAM on the extracted
 wires at SS and FF, and an SRAM whose lead lies outside 14 ps at FF or 200 ps
-at SS, which keep 4 ps and 40 ps inside the bounds, gets the size of clock
-buffer that brings it nearest. The other SRAMs keep their buffers, because
-each change loads the tree net that the buffer hangs on. The two bank 5
-macros hang on the branch that also clocks the port registers of the fabric
-return edge, and moving their buffers up that branch on the routed block
-made those registers 13 ps later (Runs 14 to 18: Clock Closure, in runs/clock_closure.rst).
+at SS gets the size of clock buffer that brings it nearest. The 200 ps keeps
+40 ps inside the upper bound, and the 14 ps lies 8 ps or more above every
+macro's own least lead in the table above. The other SRAMs keep their
+buffers, because each change loads the tree net that the buffer hangs on.
+The two bank 5 macros hang on the branch that also clocks the port registers
+of the fabric return edge, and moving their buffers up that branch on the
+routed block made those registers 13 ps later (Runs 14 to 18: Clock Closure, in runs/clock_closure.rst).
 
 10. Timing Budgets
 ==================
@@ -965,7 +991,7 @@ The project's own scripts measure the rest:
 - the floorplan check of the placed design (utilization, keep-out, pin sides,
   macro orientation, chains and routing layers), run in CI
 - the skew script (insertion delay, register skew, port registers and the
-  SRAM clock offset at every corner)
+  SRAM clock lead of each macro against its own bounds at every corner)
 - the SLVT share
 - the three manufacturability counts on the routed database
 - the hold buffer count of the first clock tree run
