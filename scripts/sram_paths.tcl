@@ -143,6 +143,7 @@ if {[catch {
         lappend paths($name) [lindex [to_path [lindex $again 0]] 2]
     }
 
+    # Paths file and log
     set channel [open $output.part w]
     puts $channel [list database $::env(CHECK_PLACED_DB) corner $corner sdc $sdc]
     foreach name [lsort [array names paths]] {
@@ -150,8 +151,8 @@ if {[catch {
         set pin [get_property $pin lib_pin_name]
         set register [get_full_name $register]
         set line [list sram $name corner $corner clock $clock pin $pin register $register \
-                      d_min [format %.2f $d_min] arrival [format %.2f $arrival] \
-                      required [format %.2f $required] slack [format %.2f $slack]]
+                      d_min [format %.3f $d_min] arrival [format %.3f $arrival] \
+                      required [format %.3f $required] slack [format %.3f $slack]]
         puts $channel $line
         puts [format "sram_paths: INFO %s %-32s d_min %6.1f ps  early %6.1f  required %5.1f  slack %6.1f  %s from %s" \
             $corner $name $d_min $arrival $required $slack $pin $register]
