@@ -248,30 +248,30 @@ $(FLOW_DIR)/overview.png: $(FLOW_DIR)/final/final.odb flow/overview.py
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_QUICK  ?= slack,electrical,clocks
+CHECK_JOBS     ?= 4
 PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
                   abstract-view model-arcs
 CHECKS_FILE     = scripts/checks.mk
-# The skew script reads the last ECO round's SPEF. OpenROAD's own extraction
-# of the final DEF gave about a third less clock delay than sign-off's
-# parasitics of the same layout, and the flow's SPEF came within 2%. The SRAM
-# input paths that bound the SRAM clock lead are timed on the place stage's
-# DEF, ahead of the clock tree and hold repair.
+# The layout checks read the parasitics that sign-off extracted from the
+# final layout, so that the clock figures are sign-off's. The flow's own SPEF
+# differs from them by up to 2% on the clock nets. The SRAM input paths that
+# bound the SRAM clock lead are timed on the place stage's DEF, ahead of the
+# clock tree and hold repair.
+SIGNOFF_SPEF    = build/signoff/$(DESIGN_TOP)/parasitics/TT.spef
 CHECK_SETTINGS  = CHECK_STAGE=final CHECK_CHAINS=$(FLOW_DIR)/stitch/chains.txt \
-                  CHECK_SPEF=$(FLOW_DIR)/eco2/eco2.spef CHECK_PLACED_DB=$(FLOW_DIR)/place/place.def
+                  CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_PLACED_DB=$(FLOW_DIR)/place/place.def
 
 # Every level is rebuilt as needed, then sign-off and the project's own checks
-# run, which the Makefile takes from $(CHECKS_FILE). All of them run before
-# the target fails on any.
+# run, which the Makefile takes from $(CHECKS_FILE). The checks run side by
+# side, CHECK_JOBS at a time, and all of them run before the target fails on
+# any.
 signoff: $(FLOW_DIR)/final/final.gds $(FLOW_DIR)/synth/synth.v views
 	failed=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(PROJECT_CHECKS); do \
-	    if grep -q "^$$check:" $(CHECKS_FILE); then \
-	        $(MAKE) --no-print-directory $(CHECK_SETTINGS) $$check || failed=1; \
-	    else \
-	        echo "signoff: $$check is not in $(CHECKS_FILE)"; failed=1; \
-	    fi; \
+	    grep -q "^$$check:" $(CHECKS_FILE) || { echo "signoff: $$check is not in $(CHECKS_FILE)"; failed=1; }; \
 	done; \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(CHECK_SETTINGS) $(PROJECT_CHECKS) || failed=1; \
 	exit $$failed
 
 # Slack, electrical and clock checks alone, between layouts
