@@ -109,6 +109,29 @@ expect clock_skew_flop_on_port 1 '^clock_skew: FAIL FF core_clk: no clock tree' 
     openroad -exit scripts/clock_skew.tcl
 
 # ------------------------------------------------------------------------------
+# Path exceptions
+# ------------------------------------------------------------------------------
+
+# A on clk_a drives the scan input of B, also on clk_a, and C on clk_b its
+# data pin. An exception that ends on B as a whole takes in A -> B/SI.
+expect exceptions_whole_register 1 \
+    '^exceptions: FAIL shift FF 1 set_max_delay .*: from 2 objects, 3 endpoints, 2 pairs, 1 of one clock' \
+    '^exceptions: FAIL shift FF 2 set_false_path -hold: .* 1 of one clock' \
+    '^exceptions: +A -> B/SI \(clk_a\)' \
+    '^exceptions: FAIL shift FF scan inputs of 1 excepted registers: 1 without a hold check' -- \
+    env CHECK_DB=$cases/exceptions_two_clocks.def CHECK_SDC=$cases/exceptions_whole_register.sdc \
+    CHECK_MODE=shift CHECK_CORNER=FF CHECK_SCAN_INPUTS=B/SI openroad -threads 4 -exit scripts/check_exceptions.tcl
+expect exceptions_data_pin 0 \
+    '^exceptions: PASS shift FF 1 set_max_delay .*: from 2 objects, 1 endpoints, 1 pairs, 0 of one clock' \
+    '^exceptions: PASS shift FF 2 set_false_path -hold: .* 0 of one clock' \
+    '^exceptions: PASS shift FF scan connection A -> B/SI \(clk_a to clk_a\): hold ' -- \
+    env CHECK_DB=$cases/exceptions_two_clocks.def CHECK_SDC=$cases/exceptions_data_pin.sdc \
+    CHECK_MODE=shift CHECK_CORNER=FF CHECK_SCAN_INPUTS=B/SI openroad -threads 4 -exit scripts/check_exceptions.tcl
+expect exceptions_missing_layout 2 '^exceptions: FAIL cannot run' -- \
+    env CHECK_DB=$cases/no_such_layout.def CHECK_SDC=$cases/exceptions_data_pin.sdc \
+    CHECK_MODE=shift CHECK_CORNER=FF openroad -threads 4 -exit scripts/check_exceptions.tcl
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
