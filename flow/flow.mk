@@ -248,7 +248,7 @@ $(FLOW_DIR)/overview.png: $(FLOW_DIR)/final/final.odb flow/overview.py
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_QUICK  ?= slack,electrical,clocks
-PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
+PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew exceptions scan-shift \
                   abstract-view model-arcs
 CHECKS_FILE     = scripts/checks.mk
 # The skew script reads the last ECO round's SPEF. OpenROAD's own extraction

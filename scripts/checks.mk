@@ -11,7 +11,7 @@ CHECK_CHAINS  ?= $(FLOW_DIR)/$(CHECK_STAGE)/chains.txt
 CHECK_SPEF    ?=
 SKEW_CORNERS  ?= SS TT FF
 
-.PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
+.PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew exceptions scan-shift \
         abstract-view model-arcs check-cases check-case-reset-x check-case-scan-shift
 
 # A layout check in its own OpenROAD session: $(1) sets its environment, $(2)
@@ -59,6 +59,28 @@ clock-skew:
 	    grep '^clock_skew:' $$log || { tail -20 $$log; status=2; }; \
 	    test $$status -eq 0 || failed=1; \
 	done; exit $$failed
+
+# ------------------------------------------------------------------------------
+# Path exceptions
+# ------------------------------------------------------------------------------
+
+EXCEPTION_MODES   ?= func shift
+EXCEPTION_CORNERS ?= SS FF
+EXCEPTION_TIMEOUT ?= 1800
+
+# One session for each mode and corner. Every session runs before the target
+# fails, and one that overruns its time fails as one that cannot run.
+exceptions:
+	mkdir -p $(CHECKS_DIR)/exceptions
+	failed=0; for mode in $(EXCEPTION_MODES); do for corner in $(EXCEPTION_CORNERS); do \
+	    log=$(CHECKS_DIR)/exceptions/$${mode}_$$corner.log; status=0; \
+	    CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	        timeout $(EXCEPTION_TIMEOUT) openroad -threads 4 -exit scripts/check_exceptions.tcl > $$log 2>&1 \
+	        || status=$$?; \
+	    test $$status -ne 124 || echo "exceptions: FAIL cannot run: $$mode $$corner over $(EXCEPTION_TIMEOUT) s"; \
+	    grep '^exceptions:' $$log || { tail -20 $$log; status=2; }; \
+	    test $$status -eq 0 || failed=1; \
+	done; done; exit $$failed
 
 # ------------------------------------------------------------------------------
 # Hand-off views
