@@ -236,6 +236,14 @@ proc arrival_text {pin} {
         [expr {[is_infinite $fall] ? "none" : [format %.1f $fall]}]
 }
 
+# Rise and fall arrival at a register's clock pin
+proc edges_of {instance} {
+    foreach pin [get_pins -of_objects $instance] {
+        if {[get_property $pin is_register_clock]} { return [arrival_text $pin] }
+    }
+    return none
+}
+
 proc describe {exception} {
     set text [dict get $exception command]
     set value [dict get $exception value]
@@ -380,7 +388,7 @@ if {$mode eq "shift"} {
     set plain 0
     set worst_hold  {}
     set worst_setup {}
-    puts [format "%-80s %10s %10s  %s" "scan input of excepted register" "hold ps" "setup ps" "clock arrival rise/fall ps"]
+    puts [format "%-72s %9s %9s %15s %15s" "scan input of excepted register" "hold ps" "setup ps" "clock at end" "clock at start"]
     foreach name [lsort [array names excepted_register]] {
         set instance $excepted_register($name)
         set pin [get_pins -quiet -of_objects $instance -filter "lib_pin_name == SI"]
@@ -390,14 +398,12 @@ if {$mode eq "shift"} {
         }
         set hold  [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
-        set clock_pin [lindex [lmap other [get_pins -of_objects $instance] {
-            if {![get_property $other is_register_clock]} continue
-            set other
-        }] 0]
-        set edges [expr {$clock_pin eq "" ? "none" : [arrival_text $clock_pin]}]
-        puts [format "%-80s %10s %10s  %s" [get_full_name $pin] [slack_text $hold] [slack_text $setup] $edges]
+        set end_edges [edges_of $instance]
+        set start [lindex [get_fanin -to $pin -startpoints_only -flat] 0]
+        set start_edges [expr {$start eq "" || [get_property $start is_port] ? "port" : [arrival_text $start]}]
+        puts [format "%-72s %9s %9s %15s %15s" [get_full_name $pin] [slack_text $hold] [slack_text $setup] $end_edges $start_edges]
         if {[is_infinite $hold]} {
-            lappend unconstrained "[get_full_name $pin]: no hold check, clock arrival rise/fall $edges ps"
+            lappend unconstrained "[get_full_name $pin]: no hold check, clock rise/fall at the register $end_edges ps, at the one driving it $start_edges ps"
             continue
         }
         if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} { set worst_hold [list $hold [get_full_name $pin]] }
