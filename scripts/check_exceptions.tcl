@@ -402,14 +402,14 @@ if {$mode eq "shift"} {
         set start [lindex [get_fanin -to $pin -startpoints_only -flat] 0]
         set start_edges [expr {$start eq "" || [get_property $start is_port] ? "port" : [arrival_text $start]}]
         puts [format "%-72s %9s %9s %15s %15s" [get_full_name $pin] [slack_text $hold] [slack_text $setup] $end_edges $start_edges]
+        if {![is_infinite $setup] && ($worst_setup eq "" || $setup < [lindex $worst_setup 0])} {
+            set worst_setup [list $setup [get_full_name $pin]]
+        }
         if {[is_infinite $hold]} {
             lappend unconstrained "[get_full_name $pin]: no hold check, clock rise/fall at the register $end_edges ps, at the one driving it $start_edges ps"
             continue
         }
         if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} { set worst_hold [list $hold [get_full_name $pin]] }
-        if {![is_infinite $setup] && ($worst_setup eq "" || $setup < [lindex $worst_setup 0])} {
-            set worst_setup [list $setup [get_full_name $pin]]
-        }
     }
     set scanned [expr {[array size excepted_register] - $plain}]
     if {$scanned == 0} {
