@@ -381,10 +381,12 @@ if {$register_exceptions == 0} {
 # Scan inputs of the excepted registers
 # ------------------------------------------------------------------------------
 
-# Only shift mode times the scan connections. In the functional mode they
-# are held off by the case analysis on scan_en.
-if {$mode eq "shift"} {
+# The exceptions are common to both modes, and so is this judgement. The
+# timer checks the scan inputs in the functional mode too, where no clock
+# gate is held in test.
+if {$mode in {func shift}} {
     set unconstrained {}
+    set edgeless 0
     set plain 0
     set worst_hold  {}
     set worst_setup {}
@@ -405,7 +407,16 @@ if {$mode eq "shift"} {
         if {![is_infinite $setup] && ($worst_setup eq "" || $setup < [lindex $worst_setup 0])} {
             set worst_setup [list $setup [get_full_name $pin]]
         }
+        # A register behind a clock gate whose SE pin is held at 1 gets no
+        # rising clock edge in this timer, which then checks nothing at its
+        # scan input. Sign-off's timer clocks it. Only a scan input whose two
+        # registers both see the rising edge can have lost its check to an
+        # exception.
         if {[is_infinite $hold]} {
+            if {[string match none/* $end_edges] || [string match none/* $start_edges]} {
+                incr edgeless
+                continue
+            }
             lappend unconstrained "[get_full_name $pin]: no hold check, clock rise/fall at the register $end_edges ps, at the one driving it $start_edges ps"
             continue
         }
@@ -427,6 +438,9 @@ if {$mode eq "shift"} {
         }
         if {$plain > 0} {
             info_line "$plain excepted registers have no scan input"
+        }
+        if {$edgeless > 0} {
+            info_line "$edgeless scan inputs not timed here, as the rising clock edge stops at a clock gate held in test"
         }
     }
 
