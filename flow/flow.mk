@@ -249,7 +249,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_QUICK  ?= slack,electrical,clocks
 CHECK_JOBS     ?= 4
-PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew scan-shift \
+PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew exceptions scan-shift \
                   abstract-view model-arcs
 CHECKS_FILE     = scripts/checks.mk
 # The layout checks read the parasitics that sign-off extracted from the
