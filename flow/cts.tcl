@@ -208,9 +208,15 @@ report_scenes $stage_dir/slack_before_repair.rpt
 # Their inputs would then take hold buffers for that much, so the buffers
 # above them are upsized before the repair.
 set report [open $stage_dir/late_registers.rpt w]
+set bypassed [bypass_late_buffers $cts_late_register_limit $report]
+puts "Late registers: $bypassed single-load clock buffers taken out"
+estimate_parasitics -placement
 set late_swaps [bring_in_late_registers $cts_late_register_limit $leaf_clock_sizes $report]
-close $report
 puts "Late registers: [llength $late_swaps] clock buffers upsized"
+estimate_parasitics -placement
+set rehung [rehang_late_leaves $cts_late_register_limit $cts_rehang_levels $report]
+close $report
+puts "Late registers: $rehung leaf buffers hung higher, [remove_unloaded_clock_buffers] unloaded clock buffers taken out"
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
@@ -287,6 +293,37 @@ proc inside_row {x1 y1 x2 y2} {
     return 0
 }
 
+# Nearest place for a clock gate and its buffer side by side, in the gate's
+# row or the rows within clock_pair_rows of it, searched out to
+# clock_pair_reach; returns the gate's x, the row's y and orientation, or
+# nothing
+proc free_pair_spot {box pair_width height held skipped} {
+    global dbu clock_pair_rows clock_pair_reach
+    set best {}
+    set reach [expr {round($clock_pair_reach * $dbu)}]
+    for {set step [expr {-$clock_pair_rows}]} {$step <= $clock_pair_rows} {incr step} {
+        set y [expr {[$box yMin] + $step * $height}]
+        set row [row_at $y]
+        if {$row eq ""} continue
+        set x0   [lindex [$row getOrigin] 0]
+        set site [$row getSpacing]
+        set start [expr {$x0 + round(([$box xMin] - $x0) / double($site)) * $site}]
+        for {set offset 0} {$offset <= $reach} {incr offset $site} {
+            set cost [expr {$offset + abs($y - [$box yMin])}]
+            if {[llength $best] > 0 && $cost >= [lindex $best 0]} break
+            foreach x [list [expr {$start - $offset}] [expr {$start + $offset}]] {
+                set x2 [expr {$x + $pair_width}]
+                set y2 [expr {$y + $height}]
+                if {[inside_row $x $y $x2 $y2] && ![box_overlaps $x $y $x2 $y2 $held $skipped]} {
+                    set best [list $cost $x $y [$row getOrient]]
+                    break
+                }
+            }
+        }
+    }
+    lrange $best 1 end
+}
+
 # Drivers of the pattern, each with one buffer load, get that load put
 # against their output side. The drivers must stand legally placed.
 proc pair_clock_buffers {driver_pattern report} {
@@ -349,6 +386,21 @@ proc pair_clock_buffers {driver_pattern report} {
                 break
             }
         }
+        # A clock gate with no free site beside it moves, with its buffer,
+        # to the nearest place in its own or a nearby row where both fit
+        set moved_driver 0
+        if {!$placed && [string match ICG* $master] && ![$driver isFixed]} {
+            set pair_width [expr {[[$driver getMaster] getWidth] + $width}]
+            set spot [free_pair_spot $driver_box $pair_width $height $held [list [$load getName] [$driver getName]]]
+            if {[llength $spot] > 0} {
+                lassign $spot gate_x y spot_orient
+                $driver setOrient $spot_orient
+                $driver setLocation $gate_x $y
+                set x [expr {$gate_x + [[$driver getMaster] getWidth]}]
+                set placed 1
+                set moved_driver 1
+            }
+        }
         if {!$placed} {
             puts $report "kept   [$load getName] after [$driver getName]: no free site"
             continue
@@ -358,6 +410,12 @@ proc pair_clock_buffers {driver_pattern report} {
         $load setPlacementStatus FIRM
         if {![$driver isFixed]} {
             $driver setPlacementStatus FIRM
+            dict set held [$driver getName] [$driver getBBox]
+        }
+        if {$moved_driver} {
+            puts $report [format "moved  %s with %s by %.2f um, no free site beside it" [$driver getName] \
+                              [$load getName] [expr {(abs([[$driver getBBox] xMin] - [$driver_box xMin]) \
+                              + abs([[$driver getBBox] yMin] - [$driver_box yMin])) / double($dbu)}]]
         }
         dict set held [$load getName] [$load getBBox]
         puts $report [format "moved  %s after %s by %.2f um" [$load getName] [$driver getName] [expr {$distance / double($dbu)}]]
@@ -365,6 +423,24 @@ proc pair_clock_buffers {driver_pattern report} {
     }
     return $paired
 }
+
+# The core_clk pin sits on the die edge, below the first row, and the router
+# reaches the root buffer from it on M3 unless the buffer's input lies
+# straight above the pin. The root buffer is put there, in the first row.
+set clock_pin  [[$block findBTerm core_clk] getBBox]
+set root_input [lindex [lmap iterm [[$block findNet core_clk] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+set root       [$root_input getInst]
+set root_row   [row_at [[$block getCoreArea] yMin]]
+set input_box  [[[$root getMaster] findMTerm A] getBBox]
+set site       [$root_row getSpacing]
+set row_x      [lindex [$root_row getOrigin] 0]
+set root_x     [expr {[$clock_pin xCenter] - [$input_box xCenter]}]
+set root_x     [expr {$row_x + round(($root_x - $row_x) / double($site)) * $site}]
+$root setOrient [$root_row getOrient]
+$root setLocation $root_x [[$block getCoreArea] yMin]
+$root setPlacementStatus FIRM
+puts [format "Clock root: %s put at (%.3f, %.3f) under the core_clk pin" [$root getName] \
+          [expr {$root_x / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]]
 
 # Clock gates stand where placement left them, and the tree's buffers only
 # once legalized.

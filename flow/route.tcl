@@ -65,6 +65,16 @@ check_supply_pins
 # Clock trunk guides
 # ------------------------------------------------------------------------------
 
+# The strip between the core_clk pin and the first row is kept clear below
+# M5, so that the port net reaches its root buffer on M5.
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set strip     [expr {round($clock_strip_half_width * [$block getDbUnitsPerMicron])}]
+foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$clock_pin xCenter] - $strip}] [[$block getDieArea] yMin] \
+        [expr {[$clock_pin xCenter] + $strip}] [[$block getCoreArea] yMin]
+}
+
 set trunk_nets [clock_trunk_nets]
 set moved_nets [move_trunk_guides $trunk_nets]
 puts "Clock trunk guides: [llength $trunk_nets] trunk nets, $moved_nets moved off M1 to M4"

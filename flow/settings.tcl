@@ -152,13 +152,16 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_max_skew     30           ;# ps of the 80 allowed, the rest left to routing
 set sram_early         53           ;# ps at SS, the tree's aim for the SRAM clock lead
 set sram_sample        40           ;# feeding registers timed per SRAM
-set cts_late_register_limit 25      ;# ps past the mean, placement estimates at SS
+set cts_late_register_limit 15      ;# ps past the mean, placement estimates at SS
+set cts_rehang_levels  3            ;# buffers above its driver that a late leaf may hang from
 set leaf_clock_sizes   {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_setup_margin   10           ;# ps kept for the routed wires
 set cts_hold_margin    5
 set sram_clock_buffer  BUFx8_ASAP7_75t_SL
 set sram_levels        4            ;# tree levels tried above the leaf buffer
 set clock_pair_distance 3.0         ;# um, a buffer's one buffer load put against it
+set clock_pair_rows     2            ;# rows searched each way for a gate and its buffer
+set clock_pair_reach    6.0          ;# um searched along each row
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -172,6 +175,7 @@ set route_threads      8
 set route_time_limit   1500         ;# s of detailed routing
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules          $platform_dir/rcx_patterns.rules
+set clock_strip_half_width 0.6     ;# um each side of the core_clk pin kept clear below M5
 
 # ------------------------------------------------------------------------------
 # ECO on the routed block

@@ -306,3 +306,200 @@ proc bring_in_late_registers {limit sizes report} {
     }
     return $swaps
 }
+
+# Clock pins of the core_clk registers, clock gates and SRAMs aside
+proc core_register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+        set ref [get_property [$pin instance] ref_name]
+        if {[string match ICG* $ref] || [string match fakeram* $ref]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Mean, earliest and latest late arrival over the given clock pins
+proc arrival_spread {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# The tree builder balances levels with buffers that drive one other buffer
+# alone, and on the way to the late registers each such buffer only adds its
+# own delay. One is taken out, and its load joined to its input net, when that
+# brings the latest register in without putting the earliest further ahead of
+# the mean than the limit or than it was. Returns the count taken out.
+proc bypass_late_buffers {limit report} {
+    set block [ord::get_db_block]
+    set pins  [core_register_clock_pins]
+    set removed 0
+    set tried {}
+    while {1} {
+        lassign [arrival_spread $pins] mean earliest latest
+        set candidates {}
+        foreach pin $pins {
+            if {[get_property $pin arrival_max_rise] - $mean <= $limit} continue
+            set driver [clock_driver $pin]
+            while {[llength $driver] == 1 && [string match BUF* [get_property $driver ref_name]]} {
+                set name [get_full_name $driver]
+                if {![dict exists $candidates $name]} {
+                    dict set candidates $name 0
+                }
+                dict incr candidates $name
+                set driver [clock_driver [get_pins -of_objects $driver -filter "direction == input"]]
+            }
+        }
+
+        set accepted ""
+        foreach name [lsort -command {apply {{a b} { upvar candidates c; expr {[dict get $c $b] - [dict get $c $a]}}}} [dict keys $candidates]] {
+            if {$name in $tried} continue
+            lappend tried $name
+            set buffer [$block findInst $name]
+            set input  [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} continue
+            set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+            if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+
+            set load [lindex $loads 0]
+            $load disconnect
+            $load connect $input
+            estimate_parasitics -placement
+            lassign [arrival_spread $pins] new_mean new_earliest new_latest
+            set ahead_before [expr {$mean - $earliest}]
+            set ahead_after  [expr {$new_mean - $new_earliest}]
+            if {$new_latest - $new_mean < $latest - $mean - 0.5 && $ahead_after <= max($limit, $ahead_before) + 0.5} {
+                puts $report [format "bypassed %-32s latest %.1f -> %.1f ps, earliest %.1f -> %.1f ps from the mean" \
+                                  $name [expr {$latest - $mean}] [expr {$new_latest - $new_mean}] \
+                                  [expr {-$ahead_before}] [expr {-$ahead_after}]]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                incr removed
+                set accepted $name
+                break
+            }
+            puts $report [format "kept     %-32s latest %.1f -> %.1f ps, earliest %.1f -> %.1f ps from the mean" \
+                              $name [expr {$latest - $mean}] [expr {$new_latest - $new_mean}] \
+                              [expr {-$ahead_before}] [expr {-$ahead_after}]]
+            $load disconnect
+            $load connect $output
+        }
+        if {$accepted eq ""} break
+        estimate_parasitics -placement
+    }
+    return $removed
+}
+
+# Clock pins of the registers that a leaf buffer drives
+proc leaf_register_pins {buffer} {
+    set pins {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    return $pins
+}
+
+# The buffer that drives a net, or nothing
+proc net_buffer_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# A leaf buffer whose registers stay late after the bypass and the upsizing
+# is hung on the net of a buffer above its own driver, up to levels buffers
+# up, and keeps the level whose latest register lies nearest the mean
+# without putting its earliest further ahead than the limit. Returns the
+# count of leaves moved.
+proc rehang_late_leaves {limit levels report} {
+    set block [ord::get_db_block]
+    set pins  [core_register_clock_pins]
+    lassign [arrival_spread $pins] mean
+    set leaves {}
+    foreach pin $pins {
+        if {[get_property $pin arrival_max_rise] - $mean <= $limit} continue
+        set driver [clock_driver $pin]
+        if {[llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} continue
+        dict set leaves [get_full_name $driver] 1
+    }
+
+    set moved 0
+    foreach name [dict keys $leaves] {
+        set leaf   [$block findInst $name]
+        set input  [$leaf findITerm A]
+        set own    [$input getNet]
+        set ladder [list $own]
+        set net    $own
+        # Only nets that a buffer drives: a clock gate's output would take
+        # the extra load on its own weak drive.
+        while {[llength $ladder] <= $levels} {
+            set driver [net_buffer_driver $net]
+            if {$driver eq ""} break
+            set net [[$driver findITerm A] getNet]
+            if {[net_buffer_driver $net] eq ""} break
+            lappend ladder $net
+        }
+        set registers [leaf_register_pins $leaf]
+        if {[llength $ladder] < 2 || [llength $registers] == 0} continue
+
+        set best 0
+        set best_late ""
+        set results {}
+        for {set level 0} {$level < [llength $ladder]} {incr level} {
+            $input disconnect
+            $input connect [lindex $ladder $level]
+            estimate_parasitics -placement
+            lassign [arrival_spread $pins] level_mean
+            set arrivals [lmap pin $registers { get_property $pin arrival_max_rise }]
+            set late  [expr {[tcl::mathfunc::max {*}$arrivals] - $level_mean}]
+            set ahead [expr {$level_mean - [tcl::mathfunc::min {*}$arrivals]}]
+            lappend results [format "%.1f/%.1f" $late [expr {-$ahead}]]
+            if {$ahead > $limit} continue
+            if {$best_late eq "" || $late < $best_late - 0.5} {
+                set best $level
+                set best_late $late
+            }
+        }
+        $input disconnect
+        $input connect [lindex $ladder $best]
+        puts $report [format "leaf %-28s %3d registers, level %d of %s (latest/earliest from the mean by level)" \
+                          $name [llength $registers] $best [join $results " "]]
+        if {$best > 0} {
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    return $moved
+}
+
+# Clock buffers left with no load, taken out from the leaves up; returns the
+# count
+proc remove_unloaded_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set input [$inst findITerm A]
+            if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                if {[llength [$output getBTerms]] > 0} continue
+                if {[llength [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]] > 0} continue
+                odb::dbNet_destroy $output
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
