@@ -231,6 +231,22 @@ foreach net_name [array names clock_net_port] {
     }
 }
 
+# Class of a trunk net for the report: the port's own net, a clock gate's
+# output, a net into clock gates, or a net between buffers alone
+proc trunk_class {net} {
+    global role
+    if {[llength [$net getBTerms]] > 0} { return port }
+    foreach iterm [$net getITerms] {
+        lassign $role([[[$iterm getInst] getMaster] getName]) kind input output
+        if {$kind eq "gate" && [$iterm isOutputSignal]} { return gate-output }
+    }
+    foreach iterm [$net getITerms] {
+        lassign $role([[[$iterm getInst] getMaster] getName]) kind input
+        if {$kind eq "gate" && [[$iterm getMTerm] getName] eq $input} { return gate-input }
+    }
+    return buffer
+}
+
 # A segment below the lowest clock layer is pin access when it lies wholly
 # within pin_access_um of a pin of its own net. That covers the via stack and
 # the short jogs that the router makes to reach an access point on M1. Any
@@ -246,7 +262,10 @@ if {[llength $clock_ports] == 0} {
 } elseif {!$routed} {
     result 0 "clock trunk below $lowest_clock_layer: $not_routed, [llength $trunk_nets] trunk nets of [join [lsort $clock_ports] {, }]"
 } else {
+    array set class_segments {}
+    array set class_length {}
     foreach net $trunk_nets {
+        set class [trunk_class $net]
         set pin_boxes {}
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
@@ -276,6 +295,8 @@ if {[llength $clock_ports] == 0} {
                 if {$access} continue
                 incr trunk_segments
                 incr trunk_length [$shape getLength]
+                incr class_segments($class)
+                incr class_length($class) [$shape getLength]
                 if {[llength $trunk_offenders] < 5} {
                     lappend trunk_offenders "[$net getName]: [$layer getName] [um [$shape getLength]] um at\
                         ([um [$shape xMin]], [um [$shape yMin]])"
@@ -287,6 +308,15 @@ if {[llength $clock_ports] == 0} {
         $lowest_clock_layer $trunk_segments [um $trunk_length] [llength $trunk_nets] [join [lsort $clock_ports] ", "] \
         [format %.1f $pin_access_um]]
     foreach line $trunk_offenders { detail $line }
+    set classes {}
+    foreach class {port gate-output gate-input buffer} {
+        if {[info exists class_segments($class)]} {
+            lappend classes "$class nets $class_segments($class) segments [um $class_length($class)] um"
+        }
+    }
+    if {[llength $classes] > 0} {
+        detail "by net class: [join $classes {, }]"
+    }
 }
 
 # ------------------------------------------------------------------------------
