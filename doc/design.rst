@@ -803,6 +803,25 @@ port's neighbours. Port registers are held closer than the skew target because s
 them to 5% of the period (55.6 ps for core_clk), and an 80 ps tree could put
 them 62 ps from the mean.
 
+The tree builder balances levels with buffers that drive one other buffer
+alone, and at the far end of the core_clk tree, where the port registers of
+the fabric return edge lie, such a buffer only adds its own delay. The tree
+stage therefore takes out each single-load buffer above the registers that
+lie more than 15 ps after the mean arrival (placement estimates at SS) when
+that brings the latest of them in, upsizes the buffers that remain above
+them, and hangs a leaf buffer whose registers are still late on a net up
+to three levels higher. A clock gate's output net serves only while the gate
+drives its first buffer alone, so that the gate's weak drive takes one leaf
+at most.
+
+The root buffer of core_clk stands in the first row with its input straight
+above the core_clk pin, and the strip between the pin and the row is kept
+clear of M1 to M4 for the router, so that the port net runs on M5. Each
+clock gate's first buffer, and a buffer's single nearby buffer load, is
+placed against its driver's output, and a gate with no free site beside it
+moves with its buffer to the nearest place in its own or the two rows on
+either side where both fit.
+
 9.1 SRAM Clock Lead
 -------------------
 
@@ -850,8 +869,8 @@ TT      per macro, t_hold + u_h - 0.95 d_min     240 ps
 FF      per macro, t_hold + u_h - 0.95 d_min     240 ps
 ======  =======================================  ===========
 
-The shortest input paths at FF on the place stage's database of a rebuild of
-the layout after release 1.0 are given in the following table, with the
+The shortest input paths at FF on the place stage's database of run 22, a
+rebuild of the layout after release 1.0, are given in the following table, with the
 least lead that each gives. At TT and SS every least lead of that database
 is 0 (d_min of 76.6 ps and more at TT).
 
@@ -931,6 +950,15 @@ data settles before its pointer has passed the synchronizer. Hold is not
 checked on these paths, because the synchronizer and the pointer order settle
 it. The reset pins are bounded to the clearing flops of their synchronizers
 in the same way.
+
+The crossing exceptions end on the D pins of the first stages and of the
+head registers, never on the registers as a whole. A register given as the
+end of an exception would take its scan input with it, and the scan stitch
+joins a pointer register to a first stage, and head registers to one
+another, within one clock. Those scan connections therefore keep their
+setup and hold checks. The project's exception check times every
+register-to-register exception in both modes and fails one that covers a
+pair of registers on the same clock.
 
 10.4 Threshold Voltages
 -----------------------

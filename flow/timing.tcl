@@ -412,6 +412,27 @@ proc net_buffer_driver {net} {
     return ""
 }
 
+# The clock gate that drives a net, or nothing
+proc net_gate_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Input pins and ports that a net drives
+proc net_load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A leaf buffer whose registers stay late after the bypass and the upsizing
 # is hung on the net of a buffer above its own driver, up to levels buffers
 # up, and keeps the level whose latest register lies nearest the mean
@@ -436,13 +457,18 @@ proc rehang_late_leaves {limit levels report} {
         set own    [$input getNet]
         set ladder [list $own]
         set net    $own
-        # Only nets that a buffer drives: a clock gate's output would take
-        # the extra load on its own weak drive.
+        # Nets that a buffer drives, and a clock gate's output net only while
+        # the gate drives a single load: the gate's drive is weak, so it
+        # takes at most one leaf beside its first buffer.
         while {[llength $ladder] <= $levels} {
             set driver [net_buffer_driver $net]
             if {$driver eq ""} break
             set net [[$driver findITerm A] getNet]
-            if {[net_buffer_driver $net] eq ""} break
+            if {[net_buffer_driver $net] eq ""} {
+                if {[net_gate_driver $net] eq "" || [net_load_count $net] > 1} break
+                lappend ladder $net
+                break
+            }
             lappend ladder $net
         }
         set registers [leaf_register_pins $leaf]
