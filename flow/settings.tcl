@@ -187,5 +187,5 @@ set eco_time_limit     1200         ;# s of detailed routing
 set sram_clock_sizes   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL
                         BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                         BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set sram_fast_floor    14           ;# ps at FF, 4 over the Design Specification's bound
+set sram_fast_floor    14           ;# ps at FF, 4 over the uniform 10 ps bound that preceded the per-macro bounds
 set sram_slow_ceiling  200          ;# ps at SS, 40 under the bound
