@@ -822,6 +822,14 @@ placed against its driver's output, and a gate with no free site beside it
 moves with its buffer to the nearest place in its own or the two rows on
 either side where both fit.
 
+The detailed router still joins clock pins that lie within one or two gcells
+of each other on M2 to M4, where the trunk guides keep their own layers. The
+trunk stage, the last layout stage before the final database, finds every
+trunk net with wire below M5 beyond pin access, removes its wires and routes
+it again with M5 as the router's lowest layer, so that its pins are reached
+by via stacks. Every other net keeps its wires, and the stage stops if a
+net it removed has no wire afterwards.
+
 9.1 SRAM Clock Lead
 -------------------
 

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] checks.tcl]
 set stage_dir $flow_dir/final
 file mkdir $stage_dir
 
-read_db $flow_dir/eco2/eco2.odb
+read_db $flow_dir/trunk/trunk.odb
 
 check_macros
 check_supply_pins

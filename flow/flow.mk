@@ -18,7 +18,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place flow-ci check-floorplan-case check-constraints-cases equivalence-ci flow-picture flow-congestion FORCE
-.PHONY: stitch cts route eco eco2 final gds views layout-picture layout-overview signoff signoff-quick
+.PHONY: stitch cts route eco eco2 trunk final gds views layout-picture layout-overview signoff signoff-quick
 
 # ------------------------------------------------------------------------------
 # Content of the inputs
@@ -50,7 +50,7 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth/inputs.sha
 # Each stage reads the database of the one before and writes its own .odb and
 # .def under $(FLOW_DIR)/<stage>. The rules stage runs the rule script through
 # a stage script of its own, so that the rule script needs no settings.
-LAYOUT_STAGES = floorplan pdn rules pins scan place stitch cts route eco eco2 final
+LAYOUT_STAGES = floorplan pdn rules pins scan place stitch cts route eco eco2 trunk final
 RULE_SCRIPTS   = flow/rules.tcl flow/padded_cells.tcl
 TIMED_INPUTS   = $(RULE_SCRIPTS) flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 floorplan_from = $(FLOW_DIR)/synth/synth.v
@@ -64,7 +64,8 @@ cts_from       = $(FLOW_DIR)/stitch/stitch.odb $(TIMED_INPUTS)
 route_from     = $(FLOW_DIR)/cts/cts.odb $(TIMED_INPUTS)
 eco_from       = $(FLOW_DIR)/route/route.odb $(TIMED_INPUTS)
 eco2_from      = $(FLOW_DIR)/eco/eco.odb flow/eco.tcl $(TIMED_INPUTS)
-final_from     = $(FLOW_DIR)/eco2/eco2.odb
+trunk_from     = $(FLOW_DIR)/eco2/eco2.odb $(TIMED_INPUTS)
+final_from     = $(FLOW_DIR)/trunk/trunk.odb
 rules_script   = flow/rules_stage.tcl
 
 define layout_stage
@@ -97,6 +98,8 @@ route: $(FLOW_DIR)/route/route.odb
 eco: $(FLOW_DIR)/eco/eco.odb
 
 eco2: $(FLOW_DIR)/eco2/eco2.odb
+
+trunk: $(FLOW_DIR)/trunk/trunk.odb
 
 final: $(FLOW_DIR)/final/final.odb
 

@@ -172,6 +172,7 @@ set route_setup_stop   150          ;# ps of setup miss at global route that sto
 set route_setup_margin 5            ;# ps
 set route_hold_margin  2
 set route_threads      8
+set pin_access_um      0.5          ;# um of clock wire below M5 counted as pin access as the manufacturability script counts it (Integration Notes, section 7.1)
 set route_time_limit   1500         ;# s of detailed routing
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules          $platform_dir/rcx_patterns.rules
