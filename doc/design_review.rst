@@ -120,8 +120,10 @@ covers it and whether that has run and passes on the design as built.
        corner.
      - skew script on the routed layout with the flow's SPEF (run 12: 41.0
        ps at SS and 39.6 ps at TT; run 19: 36.4 ps at SS, 38.7 ps at TT and
-       40.7 ps at FF, which stays open). Sign-off's own port register bar of
-       55.6 ps passes with 39.5 ps (run 19).
+       40.7 ps at FF), and on sign-off's parasitics of release 1.1 (run 34:
+       29.5 ps at SS, 31.2 ps at TT and 34.9 ps at FF, passing).
+       Sign-off's own port register bar of 55.6 ps passes with 33.4 ps
+       (run 34).
    * - R12
      - medium
      - The 5,458 SRAM input pins each need about 63 ps of hold at the fast
@@ -135,7 +137,11 @@ covers it and whether that has run and passes on the design as built.
        routing; run 19: 79 hold buffers on SRAM inputs in the final
        netlist). The SRAM lead of run 19 is 32.0 to 90.4 ps at SS, 16.1 to
        68.2 ps at TT and 7.6 to 60.7 ps at FF, where bank 5's high macro
-       stays under its 10 ps bound and open.
+       stayed under the uniform 10 ps bound. Each macro's lower bound is now
+       derived from its own shortest input path (Design Specification,
+       section 9.1); in run 34 the leads are 33.8 to 86.2 ps at SS, 18.3 to 70.7 ps at TT
+       and 9.9 to 64.6 ps at FF, every macro within its own bounds, with
+       63 hold buffers on SRAM inputs (passing).
    * - R13
      - low
      - The unit estimates add up to 40,000 cells at synthesis, while NUM_REQ
@@ -260,5 +266,5 @@ from the Breccia-IBR Protocol Models.
      - workload run (run, passing)
 
 The clock tree items (R11, R12) and the placed gather path (R14) were run on
-the routed layouts. The port register offset of R11 at SS and the SRAM clock
-lead of R12 are still outside their bounds and stand among the open items.
+the routed layouts. In release 1.1 (run 34) the port registers of R11 and
+the SRAM clock leads of R12 are within their bounds at every corner.

@@ -39,6 +39,19 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 19    2026-12-21  sign-off        +68.7        --         +10.2     48           0           8,492            release.rst
 20    2026-12-21  detailed route  +65.8        0          +12.8     38           0           --               clock_closure.rst
 21    2026-12-21  sign-off        +68.7        --         +10.2     --           0           8,492            release.rst
+22    2026-12-21  detailed route  +65.8        0          +10.8     38           0           --               release_1_1.rst
+23    2026-12-21  detailed route  +58.9        0          +10.9     3            0           --               release_1_1.rst
+24    2026-12-21  detailed route  +80.0        0          +2.9      5            0           --               release_1_1.rst
+25    2026-12-21  detailed route  +94.1        0          +10.3     36           0           --               release_1_1.rst
+26    2026-12-21  detailed route  +85.7        0          +11.3     34           0           --               release_1_1.rst
+27    2026-12-21  detailed route  +49.8        0          +10.9     44           0           --               release_1_1.rst
+28    2026-12-21  detailed route  +97.4        0          +10.6     4            0           --               release_1_1.rst
+29    2026-12-21  detailed route  +85.7        0          +11.3     34           0           --               release_1_1.rst
+30    2026-12-21  detailed route  +48.5        0          +10.5     35           0           --               release_1_1.rst
+31    2026-12-21  detailed route  +27.7        0          +10.7     6            0           --               release_1_1.rst
+32    2026-12-21  sign-off        +61.6        --         +10.1     44           0           8,395            release_1_1.rst
+33    2026-12-21  layout checks   --           --         --        44           0           --               release_1_1.rst
+34    2026-12-21  sign-off        +61.6        --         +9.4      44           0           8,395            release_1_1.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -68,7 +81,19 @@ the same as run 18's. Run 21 is the sign-off command's release run on run
 19's build. Run 20 was made after run 19's layout, on the code that
 follows release 1.0.
 
-runs/signoff.csv holds the main figures of run 19. It is written by the
+Runs 22 to 31 are the flow's own timing after the second ECO round, with
+the flow's extracted parasitics, and their overflow is the global router's
+count of gcell edges over capacity before its repair. Run 30 is make signoff
+at commit 054d772, stopped in the sign-off command once the project's own
+skew check had failed on its layout. Run 31 put the small-macro grid under
+routability-driven placement and was not kept. Runs 32 to 34 are the
+sign-off command's figures, with the flow's global-route overflow before
+repair: run 32 is make signoff on a clean clone at commit 9838e1b, run 33
+the trunk stage on run 32's layout judged by the command's layout and clock
+checks alone (with --only), and run 34 make signoff on a clean clone at
+commit 07320ff, whose layout is run 33's.
+
+runs/signoff.csv holds the main figures of run 34. It is written by the
 sign-off command's --record option, and its record check compares later
 runs with it.
 
