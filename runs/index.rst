@@ -52,6 +52,7 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 32    2026-12-21  sign-off        +61.6        --         +10.1     44           0           8,395            release_1_1.rst
 33    2026-12-21  layout checks   --           --         --        44           0           --               release_1_1.rst
 34    2026-12-21  sign-off        +61.6        --         +9.4      44           0           8,395            release_1_1.rst
+35    2026-12-21  sign-off        +61.6        --         +9.4      --           0           8,395            release_1_1.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -86,12 +87,13 @@ the flow's extracted parasitics, and their overflow is the global router's
 count of gcell edges over capacity before its repair. Run 30 is make signoff
 at commit 054d772, stopped in the sign-off command once the project's own
 skew check had failed on its layout. Run 31 put the small-macro grid under
-routability-driven placement and was not kept. Runs 32 to 34 are the
+routability-driven placement and was not kept. Runs 32 to 35 are the
 sign-off command's figures, with the flow's global-route overflow before
 repair: run 32 is make signoff on a clean clone at commit 9838e1b, run 33
 the trunk stage on run 32's layout judged by the command's layout and clock
 checks alone (with --only), and run 34 make signoff on a clean clone at
-commit 07320ff, whose layout is run 33's.
+commit 07320ff, whose layout is run 33's. Run 35 is the release run on run
+34's build at commit 0c9f4b9.
 
 runs/signoff.csv holds the main figures of run 34. It is written by the
 sign-off command's --record option, and its record check compares later

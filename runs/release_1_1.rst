@@ -424,5 +424,17 @@ take fewer input-port chains. Reducing the rest is not part of this release.
 =======================
 
 Run 35 is ``signoff run signoff/breccia_ibr.toml --release -j 12`` on run
-34's build at the release commit, which adds run 34's record to
-runs/signoff.csv.
+34's build at commit 0c9f4b9, the release commit, which adds run 34's
+record to runs/signoff.csv. It took about 99 minutes and ended as follows.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 34's (setup +61.6 ps, shift setup +743.5 ps, hold
++9.4 ps, IR drop 2.74%, power 193.5 mW). The sign-off
+command's SS, TT and FF parasitics were the same file, byte for byte, so the
+own checks' reading of the TT file at each corner's libraries is the same
+as reading each corner's own. The sign-off command does not run the
+project's own checks; they passed in run 34 on the same build.
