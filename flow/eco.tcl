@@ -72,7 +72,7 @@ set misses [violations]
 # Markers that routing left count too, as a new detailed route goes on from
 # the wires there.
 set_thread_count $route_threads
-detailed_route -check_only -output_drc $stage_dir/drc_before.rpt
+detailed_route {*}$route_check_options -output_drc $stage_dir/drc_before.rpt
 set file    [open $stage_dir/drc_before.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
@@ -200,7 +200,7 @@ if {$misses == 0} {
     puts "ECO: [move_trunk_guides $rerouted_trunk] of [llength $rerouted_trunk] rerouted clock trunk nets moved off M1 to M4"
 
     set_thread_count $route_threads
-    detailed_route -output_drc $stage_dir/drc.rpt -droute_time_limit $eco_time_limit -verbose 1
+    detailed_route -output_drc $stage_dir/drc.rpt {*}$eco_route_options -verbose 1
     check_antennas
     filler_placement [lmap cell $fill_cells { regsub {_R$} $cell {_*} }]
     global_connect
@@ -211,7 +211,7 @@ if {$misses == 0} {
 write_db  $stage_dir/$eco_stage.odb
 write_def $stage_dir/$eco_stage.def
 
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+extract_parasitics -ext_model_file $rcx_rules {*}$extraction_options
 write_spef $stage_dir/$eco_stage.spef
 read_spef  $stage_dir/$eco_stage.spef
 report_scenes $stage_dir/slack.rpt

@@ -35,7 +35,7 @@ endef
 
 RTL_SOURCES   = $(shell sed -e 's#//.*##' -e 's/\#.*//' -e '/^[[:space:]]*+/d' $(RTL_FILE_LIST) 2>/dev/null)
 SYNTH_INPUTS  = $(RTL_FILE_LIST) $(RTL_SOURCES) $(SDC_FUNC) $(SDC_COMMON) tools/synth.tcl
-STAGE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/checks.tcl
+STAGE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/checks.tcl tools/layout_options.tcl
 
 $(FLOW_DIR)/synth/inputs.sha: FORCE
 	@$(call content_digest,$(SYNTH_INPUTS))

@@ -84,7 +84,7 @@ puts "Clock trunk guides: [llength $trunk_nets] trunk nets, $moved_nets moved of
 # ------------------------------------------------------------------------------
 
 set_thread_count $route_threads
-detailed_route -output_drc $stage_dir/drc.rpt -droute_time_limit $route_time_limit -spread_off_track -verbose 1
+detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options -verbose 1
 
 # The kit's technology LEF has no antenna rules, so the check must come out empty.
 check_antennas
@@ -110,7 +110,7 @@ write_def $stage_dir/route.def
 
 # The database is written first, as extraction drops the router's patches.
 # The ECO stage times the routed block from this SPEF.
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+extract_parasitics -ext_model_file $rcx_rules {*}$extraction_options
 write_spef $stage_dir/route.spef
 read_spef  $stage_dir/route.spef
 report_scenes $stage_dir/slack.rpt

@@ -190,3 +190,9 @@ set sram_clock_sizes   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BU
                         BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set sram_fast_floor    14           ;# ps at FF, 4 over the uniform 10 ps bound that preceded the per-macro bounds
 set sram_slow_ceiling  200          ;# ps at SS, 40 under the bound
+
+# ------------------------------------------------------------------------------
+# Options of the layout tool
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. tools layout_options.tcl]
