@@ -87,8 +87,15 @@ foreach inst [$block getInsts] {
     }
 
     # Centres of the first strap of each pair kept clear of the pin edge. A
-    # narrow macro takes a finer pitch, so that it gets two pairs.
-    foreach m5_pitch [list $macro_m5_pitch [expr {$macro_m5_pitch / 2}] [expr {$macro_m5_pitch / 4}]] {
+    # narrow macro takes a finer pitch, so that it gets two pairs. A small
+    # macro takes the finest pitch and wide M8 straps: its supply current
+    # enters through a few um2, and the static drop peaked there.
+    set small [expr {$width * $height < $small_macro_area}]
+    set m5_pitches [list $macro_m5_pitch [expr {$macro_m5_pitch / 2}] [expr {$macro_m5_pitch / 4}]]
+    if {$small} {
+        set m5_pitches [lrange $m5_pitches end end]
+    }
+    foreach m5_pitch $m5_pitches {
         set first [expr {fmod($m5_center - $x_low + 100 * $m5_pitch, $m5_pitch)}]
         set kept {}
         for {set x $first} {$x + $m5_pitch / 2 < $width} {set x [expr {$x + $m5_pitch}]} {
@@ -107,8 +114,12 @@ foreach inst [$block getInsts] {
         -grid_over_boundary
     add_pdn_stripe -grid macro_$name -layer M5 -width $macro_m5_width -pitch $m5_pitch \
         -offset [lindex $kept 0] -number_of_straps [llength $kept]
-    set pitch [expr {min($macro_m8_pitch, $height / 2)}]
-    add_pdn_stripe -grid macro_$name -layer M8 -width $macro_m8_width -pitch $pitch -offset [expr {$pitch / 4}]
+    set pitch    [expr {min($macro_m8_pitch, $height / 2)}]
+    set m8_width $macro_m8_width
+    if {$small} {
+        set m8_width [expr {$height < $small_m8_low_height ? $small_m8_low_width : $small_m8_width}]
+    }
+    add_pdn_stripe -grid macro_$name -layer M8 -width $m8_width -pitch $pitch -offset [expr {$pitch / 4}]
     add_pdn_connect -grid macro_$name -layers {M4 M5}
     add_pdn_connect -grid macro_$name -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
     add_pdn_connect -grid macro_$name -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch

@@ -108,6 +108,10 @@ set macro_m5_pitch     6.144        ;# eight M5 by M7 periods
 set macro_m8_width     0.400
 set macro_m8_pitch     10.8
 set macro_pin_gap      2.0          ;# um from the pin edge to the nearest M5 strap
+set small_macro_area   100.0        ;# um2, the replay payload and header store macros
+set small_m8_width     1.2
+set small_m8_low_width 0.5          ;# on macros under small_m8_low_height
+set small_m8_low_height 8.0
 set m5_m7_period       0.768        ;# common pitch of M5 and the reserved M7 tracks
 set m8_m9_cut_pitch    0.114
 set m6_m7_cut_pitch    {0.34 0.08}
