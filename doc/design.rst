@@ -785,50 +785,113 @@ macro loads above and is therefore an estimate.
 
 Each clock has one tree with its trunk on M5 to M7. The targets, which hold at
 every corner and are measured by the project's skew script, are given in the
-following table.
+following table. The insertion delay is a ceiling on the latest register.
 
 =================================  ======================  ======================
 Target                             core_clk                walker_clk
 =================================  ======================  ======================
 source pin                         middle of the south     north edge, beside the
                                    edge                    wlk\_ pins
-insertion delay                    350 ps                  350 ps
+insertion delay                    350 ps at most          350 ps at most
 skew over registers                80 ps                   80 ps
 port registers from mean arrival   40 ps at most           40 ps at most
 SRAM clock lead                    section 9.1             no SRAMs
 =================================  ======================  ======================
 
-The insertion delay is set to balance the block with the
-port's neighbours. Port registers are held closer than the skew target because sign-off holds
+The insertion delay is set to balance the block with the port's neighbours.
+Port registers are held closer than the skew target because sign-off holds
 them to 5% of the period (55.6 ps for core_clk), and an 80 ps tree could put
 them 62 ps from the mean.
 
-The tree builder balances levels with buffers that drive one other buffer
-alone, and at the far end of the core_clk tree, where the port registers of
-the fabric return edge lie, such a buffer only adds its own delay. The tree
-stage therefore takes out each single-load buffer above the registers that
-lie more than 15 ps after the mean arrival (placement estimates at SS) when
-that brings the latest of them in, upsizes the buffers that remain above
-them, and hangs a leaf buffer whose registers are still late on a net up
-to three levels higher. A clock gate's output net serves only while the gate
-drives its first buffer alone, so that the gate's weak drive takes one leaf
-at most.
+The tree stage builds the top of each tree by script from the floorplan, and
+the tree builder builds and balances everything below the taps. Every object
+is found by query on the placed database, so that the same stage, with the
+same settings, serves any placement of the frozen floorplan. The parts are
+given in the following table, from the clock pin down.
 
-The root buffer of core_clk stands in the first row with its input straight
-above the core_clk pin, and the strip between the pin and the row is kept
-clear of M1 to M4 for the router, so that the port net runs on M5. Each
-clock gate's first buffer, and a buffer's single nearby buffer load, is
-placed against its driver's output, and a gate with no free site beside it
-moves with its buffer to the nearest place in its own or the two rows on
-either side where both fit.
+==================  ==========================================================
+Part                Structure
+==================  ==========================================================
+root                one BUFx24 in the first row, its input straight above the
+                    clock pin (section 9.2)
+spines              one for each region: a BUFx16f every 80 um or less along
+                    the way, north or south first, the last one 80 um or less
+                    short of the region's taps
+taps                BUFx16f cells, placed at the centroid of their sinks, on
+                    the end of their region's spine: one for the registers
+                    of each region and one for its clock gates, so that no
+                    register hangs on a net that feeds a gate; one for the
+                    input capture registers and one for the output launch
+                    registers of a region that has eight or more of them
+                    outside clock gates; and one for the gates of a region
+                    whose registers are mostly capture or mostly launch
+                    registers. A register group of fewer than eight joins
+                    the nearest larger one.
+tree builder        every clock net around the held root, spines and taps,
+                    with BUFx8 and BUFx12f only, held to a skew of 30 ps and
+                    to the slew and fanout limits of the cells' Liberty views
+clock gates         a copy of a gate for every part of its registers that
+                    spans more than 60 um or holds more than 128 registers
+SRAM clocks         one BUFx8 at each SRAM's clock pin, hung on the register
+                    tree (section 9.1)
+==================  ==========================================================
 
-The detailed router still joins clock pins that lie within one or two gcells
-of each other on M2 to M4, where the trunk guides keep their own layers. The
-trunk stage, the last layout stage before the final database, finds every
-trunk net with wire below M5 beyond pin access, removes its wires and routes
-it again with M5 as the router's lowest layer, so that its pins are reached
-by via stacks. Every other net keeps its wires, and the stage stops if a
-net it removed has no wire afterwards.
+The regions follow the floorplan of section 7.1, and a sink belongs to the
+first region in the following table whose box holds it. The boxes are taken
+from the placed macros and the keep-out. walker_clk has one region, the north
+strip, with all of its sinks.
+
+=============  ===============================================================
+Region         Box
+=============  ===============================================================
+west ports     the 30 um of core next to the west edge
+east return    east of the fourth bank column
+channel A      from the first bank column to the middle of the gap between the
+               second and third columns
+channel B      from there to the east side of the fourth bank column
+tag array      the box of the four tag macros, up to the north edge
+north strip    from the keep-out's west edge to the first bank column, north
+               of the keep-out
+central north  the rest west of the first bank column, north of the core's
+               middle
+central south  the rest of the core
+=============  ===============================================================
+
+The spines and taps are the only clock cells whose place the stage chooses.
+They are placed first and held, and the tree builder then builds every
+clock net around them, below the gates too. It balances each net's sinks
+with the delay of the branches below them, so that it pads the nets above
+the register taps, root and spine nets included, to the depth of the gated
+branches (a gate, its copy and the builder's subtree below it, 135 to 170 ps
+at SS). The builder's list leaves out BUFx4, because a BUFx4 padding a spine
+net drove 47 to 49 fF at 73 to 144 ps slew and its branch came out of
+routing up to 68 ps after the mean arrival (run 42).
+
+The tap balance then times every tap at SS on placement estimates, as the
+mean clock arrival of the registers below it less its aim (10 ps early for
+input capture registers, 10 ps late for output launch registers, 0 for the
+rest), and puts delay buffers in front of each tap that lies more than 8 ps
+before the latest, as many as fit in the shortfall. The last buffer of each
+tap, or the tap itself where it has none, is then sized to the nearest fit.
+The balance runs again after the SRAM clock buffers are hung, because they
+load the nets they hang on. No other step changes the tree, and timing
+repair leaves the stage's own cells alone.
+
+A clock gate is copied where its registers spread, because a gate that
+clocks 512 registers across the bank array needs a subtree of about 150 ps
+at SS below it, against about 90 ps for a copy beside each part. The copies
+take the same enable, test enable and clock, so that they are equivalent by
+construction. The tree builder then builds each gate's subtree from the
+gate's output, so that an ICGx1 drives the builder's first buffers and not
+the registers' spread.
+
+The insertion delay follows from the deepest branch. At SS on placement
+estimates a spine stage of 80 um takes about 30 ps, and the far taps (west
+ports and east return, about 280 um from the root) see their input about
+190 ps after the clock pin. The gated branches below a tap take 135 to
+170 ps and the register branches 50 to 120 ps, so that the builder's
+padding brings every tap to about 300 ps on placement estimates, and
+routing brings the mean arrival to 280 to 295 ps at SS.
 
 9.1 SRAM Clock Lead
 -------------------
@@ -907,6 +970,33 @@ buffers, because each change loads the tree net that the buffer hangs on.
 The two bank 5 macros hang on the branch that also clocks the port registers
 of the fabric return edge, and moving their buffers up that branch on the
 routed block made those registers 13 ps later (Runs 14 to 18: Clock Closure, in runs/clock_closure.rst).
+
+9.2 Placement of Clock Cells
+----------------------------
+
+The root buffer of core_clk stands in the first row with its input straight
+above the core_clk pin, and the strip between the pin and the row is kept
+clear of M1 to M4 for the router, so that the port net runs on M5. Each
+clock gate's first buffer, and a buffer's single nearby buffer load, is
+placed against its driver's output, and a gate with no free site beside it
+moves with its buffer to the nearest place in its own or the two rows on
+either side where both fit.
+
+The detailed router still joins clock pins that lie within one or two gcells
+of each other on M2 to M4, where the trunk guides keep their own layers. The
+gate taps put such pins close together, since the clock gates of one region
+stand in groups (31 to 44 trunk nets on the two placements of runs 42 to
+45, against 5 in release 1.1). The trunk stage, the last layout stage
+before the final database, finds every trunk net with wire below M5 beyond
+pin access, removes its wires and routes it again with M5 as the router's
+lowest layer, so that its pins are reached by via stacks. That lowest layer
+holds for every net that the router touches, and a full route at it
+diverged (runs 38, 40 and 42), because the nets moved aside could not reach
+their pins. Each round of the stage therefore runs the router's first pass
+alone at M5 and then a full route at the signal layers, which clears the
+few violations that the first pass leaves, and it repeats for any trunk
+net that is still low, three rounds at most. Every other net keeps its
+wires, and the stage stops if a net it removed has no wire afterwards.
 
 10. Timing Budgets
 ==================

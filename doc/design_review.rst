@@ -268,3 +268,119 @@ from the Breccia-IBR Protocol Models.
 The clock tree items (R11, R12) and the placed gather path (R14) were run on
 the routed layouts. In release 1.1 (run 34) the port registers of R11 and
 the SRAM clock leads of R12 are within their bounds at every corner.
+
+Clock Tree Structure
+--------------------
+
+The clock tree structure of the Breccia-IBR Design Specification, section 9,
+was read before it was built, against the requirements and the plan alone,
+by working placements, corners and scan shift through it. The findings are
+given in the following table, each with the fix that the tree stage took or
+the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 35 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - high
+     - Classes timed from a gate's output leave out the ICGx1's own delay. A
+       gate that drives 16 registers directly (12 to 22 fF) takes 100 to
+       165 ps at SS against about 35 ps for one that drives two, so two
+       gates of one class lie about 85 ps apart, and the 16-pin gate's slew
+       can pass the cell's 320 ps limit.
+     - Gate classes were dropped. Gates hang on taps of their own, and the
+       tree builder builds each gate's subtree from its output and balances
+       every net around the held taps and spines with the depth of the
+       branches below, gate delay included. A BUFx4
+       after each gate with more than four pins was tried in run 38 and
+       taken out: it made about 220 short clock nets below M5 that the trunk
+       stage could not route.
+     - runs 44 and 46, tree stage and skew script
+   * - T2
+     - high
+     - One delay buffer in front of a BUFx16f tap is 31 to 55 ps at SS, so
+       an 8 ps window cannot be met by whole buffers.
+     - The last delay buffer of each tap, or the tap itself, is sized to the
+       nearest fit from a list of sizes, and each tap's remaining offset is
+       printed.
+     - tap balance report of runs 44 and 46
+   * - T3
+     - high
+     - Most port registers sit below the 512 to 530 register gates, so a
+       per-class aim cannot steer them, and the budget of a gated port
+       register (aim, class, tap skew, gate skew) comes to 50 ps or more.
+     - Ungated port registers get taps of their own, and so do the gates
+       of a region whose registers are mostly capture or mostly launch
+       registers, so that the aim steers the gate's whole subtree. Gates
+       with mixed registers rest on the tree builder's balance below their
+       tap.
+     - skew script's port registers at SS, TT and FF on runs 44 and 46
+   * - T4
+     - high
+     - A trunk of about 400 um with repeaters, a tap, an ICGx1 and a deep
+       gated subtree add up to 450 to 490 ps at SS (estimate), over the
+       350 ps ceiling, and the balance only adds delay.
+     - Gates are copied where their registers spread (T8), and the tree
+       builder balances every net around the held cells, so that the
+       padding goes into the short branches only.
+     - skew script's insertion delay on runs 44 and 46
+   * - T5
+     - high
+     - The balance runs on placement estimates at SS. Wire and cell delays
+       scale differently to FF and after routing, so taps balanced at SS
+       drift apart by 11 to 40 ps.
+     - None in the tree stage. The routed figures are judged at SS, TT and
+       FF by the skew script, and the ECO rounds change SRAM clock buffers
+       only.
+     - skew script on the routed runs 44 and 46 (open as a weakness where
+       they drift)
+   * - T6
+     - high
+     - An SRAM buffer hung at the level that gives a 53 ps lead would lie
+       inside a gated subtree for banks fed by gated registers, and the bank
+       would lose its clock while that gate is off.
+     - The SRAM ladder starts at the leaves of the ungated tree and climbs
+       through buffers only, never through a gate, and passes over the
+       delay buffers' nets.
+     - SRAM clock report of runs 44 and 46
+   * - T7
+     - medium
+     - The regions do not cover the core, the central split is ambiguous,
+       walker_clk sinks outside the north strip have no region, and a
+       region class with one or two sinks gets a tap of its own.
+     - A sink takes the first region whose box holds it and the last region
+       holds the rest, the split is the core's middle, every walker_clk sink
+       goes to its one region, port classes under eight sinks join the
+       region's other registers, and a register group still under eight
+       joins the nearest larger one.
+     - clock tap report of runs 44 and 46
+   * - T8
+     - medium
+     - A 530-register gate across 134 um of the west edge, with one buffer
+       against its output, gets a wide subtree whose spread lies on port
+       registers.
+     - Gates are copied for each part of their registers that spans more
+       than 60 um or holds more than 128 registers (110 and 129 copies on
+       the two placements).
+     - runs 44 and 46
+   * - T9
+     - low
+     - Chains ordered by placement cross between taps with different aims,
+       and each such crossing may need hold buffers in shift.
+     - None. Hold repair covers both modes, and the count of scan hold
+       buffers is reported against release 1.1.
+     - hold buffer classes of the final runs
+   * - T10
+     - low
+     - The text leaves the corner of the balance, the common arrival and
+       the trunk net list undefined.
+     - Section 9 names SS on placement estimates, defines the target as
+       the latest tap's mean less its aim, and the trunk stage takes its
+       net list by query.
+     - Design Specification, section 9

@@ -48,10 +48,130 @@ foreach inst [$block getInsts] {
     lappend srams $inst
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -apply_ndr none -no_inverters
+source [file join [file dirname [info script]] clock_tree.tcl]
+lassign [port_registers] capture_registers launch_registers
+set regions [clock_regions]
+foreach region $regions {
+    puts [format "Clock regions: %-14s %7.1f %7.1f %7.1f %7.1f" {*}$region]
+}
 
-estimate_parasitics -placement
+# Clock gates whose registers spread far are cloned, so that no gated
+# subtree spans more than a region's corner.
+set clones 0
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+        incr clones [clone_clock_gate $inst $clone_gate_size $clone_gate_span]
+    }
+}
+puts "Clock gates: $clones copies added"
+
+# Taps: one for each region of each clock for its registers, one for its
+# clock gates, and one for its port registers. Nets into clock gates are
+# trunk nets, which must route on M5 to M7, so no register shares them.
+set tap_report [open $stage_dir/clock_taps.rpt w]
+set taps_by_clock {}
+set tap_nets {}
+foreach clock {core_clk walker_clk} {
+    set groups {}
+    foreach sink [net_sinks [$block findNet $clock]] {
+        set inst [$sink getInst]
+        lassign [inst_center_um $inst] x y
+        set region [expr {$clock eq "walker_clk" ? "north_strip" : [region_of $regions $x $y]}]
+        if {[is_clock_gate $inst]} {
+            # A gate whose registers are mostly port registers of one kind
+            # joins that kind's gate tap.
+            set aim [mean_of [lmap name [registers_below $sink] { register_aim $name }]]
+            set class [expr {$aim < -$port_register_aim / 2.0 ? "gates_capture"
+                             : ($aim > $port_register_aim / 2.0 ? "gates_launch" : "gates")}]
+        } else {
+            set aim [register_aim [$inst getName]/[[$sink getMTerm] getName]]
+            set class [expr {$aim < 0 ? "capture" : ($aim > 0 ? "launch" : "registers")}]
+        }
+        dict lappend groups ${region}_$class $sink
+    }
+
+    # Port classes too small for a tap of their own join the other registers.
+    foreach group [dict keys $groups] {
+        if {![regexp {^([a-z]+_[a-z]+)_(capture|launch)$} $group -> region]} continue
+        if {[llength [dict get $groups $group]] >= $tap_min_sinks} continue
+        dict lappend groups ${region}_registers {*}[dict get $groups $group]
+        dict unset groups $group
+    }
+
+    # A register group still too small for a tap of its own joins the
+    # nearest large one, since a tap of a few registers at the end of a
+    # padded branch drifts late once routed.
+    set large [lmap group [dict keys $groups] {
+        if {[string match *_gates* $group] || [llength [dict get $groups $group]] < $tap_min_sinks} continue
+        set group
+    }]
+    foreach group [dict keys $groups] {
+        if {[string match *_gates* $group] || $group in $large} continue
+        lassign [centroid [dict get $groups $group]] x y
+        set nearest ""
+        foreach other $large {
+            lassign [centroid [dict get $groups $other]] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} continue
+        dict lappend groups $nearest {*}[dict get $groups $group]
+        dict unset groups $group
+    }
+
+    # The root buffer, a spine to each region, and the taps
+    set pin_box [[$block findBTerm $clock] getBBox]
+    set root_x [expr {[$pin_box xCenter] / double($dbu)}]
+    set root_y [expr {min(max([$pin_box yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax]) / double($dbu)}]
+    set root [new_clock_buffer ${clock}_root $clock_root_buffer $root_x $root_y]
+    [$root findITerm A] connect [$block findNet $clock]
+
+    set region_sinks {}
+    dict for {group sinks} $groups {
+        set region [join [lrange [split $group _] 0 1] _]
+        dict lappend region_sinks $region {*}$sinks
+    }
+    set drivers {}
+    dict for {region sinks} $region_sinks {
+        lassign [centroid $sinks] x y
+        set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        set stages [expr {max(1, int(ceil($length / $spine_stage_length)) - 1)}]
+        dict set drivers $region [build_spine ${clock}_spine_$region $stages [buffer_output $root] $root_x $root_y $x $y]
+        puts $tap_report [format "%-10s spine %-14s %d stages to (%.1f, %.1f), %d sinks" $clock $region $stages $x $y [llength $sinks]]
+    }
+
+    dict for {group sinks} $groups {
+        set region [join [lrange [split $group _] 0 1] _]
+        lassign [centroid $sinks] x y
+        set tap [new_clock_buffer ${clock}_tap_$group $tap_buffer $x $y]
+        [$tap findITerm A] connect [buffer_output [dict get $drivers $region]]
+        move_sinks $sinks [buffer_output $tap]
+        dict lappend taps_by_clock $clock $tap
+        lappend tap_nets [[buffer_output $tap] getName]
+        puts $tap_report [format "%-10s tap   %-30s %5d sinks at (%.1f, %.1f)" $clock $group [llength $sinks] $x $y]
+    }
+}
+close $tap_report
+puts "Clock taps: [llength $tap_nets]"
+
+# The builder keeps the hand-placed root, spines and taps, and builds and
+# balances every clock net around them, gates included. It treats the held
+# cells as fixed and may buffer the nets between them, which is where it
+# pads the register branches to the depth of the gated ones.
+foreach inst [$block getInsts] {
+    if {[regexp {^(core_clk|walker_clk)_(root|spine|tap)} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none -no_inverters -no_gate_clones
+detailed_placement
+
+set balance_report [open $stage_dir/tap_balance.rpt w]
+set tap_targets {}
+puts "Tap balance: [balance_taps $taps_by_clock $tap_tolerance $balance_report] delay buffers"
 
 # ------------------------------------------------------------------------------
 # SRAM clocks
@@ -105,15 +225,19 @@ foreach inst $srams {
     }
     set ladder {}
     set buffer $nearest
+    # A delay buffer's net is passed over, since a delay buffer is too weak
+    # for an SRAM buffer beside its load.
     while {[llength $ladder] < $sram_levels && $buffer ne ""} {
         set net [[$buffer findITerm A] getNet]
-        lappend ladder $net
         set buffer ""
         foreach iterm [$net getITerms] {
             set driver [$iterm getInst]
             if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
                 set buffer $driver
             }
+        }
+        if {$buffer eq "" || ![string match *_delay* [$buffer getName]]} {
+            lappend ladder $net
         }
     }
     dict set sram_ladder $name $ladder
@@ -175,6 +299,12 @@ foreach inst $srams {
               [lmap lead [dict values [dict get $sram_leads $name]] { format %.1f $lead }]]
 }
 
+# The SRAM buffers load the nets they hang on. The cells that the stage put
+# in by hand are then kept from the repairs that follow.
+
+puts "Tap balance after the SRAM clocks: [balance_taps $taps_by_clock $tap_tolerance $balance_report] delay buffers"
+close $balance_report
+
 # ------------------------------------------------------------------------------
 # Constraints after the tree
 # ------------------------------------------------------------------------------
@@ -198,27 +328,6 @@ close $sram_report
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_scenes $stage_dir/slack_before_repair.rpt
-
-# ------------------------------------------------------------------------------
-# Late registers
-# ------------------------------------------------------------------------------
-
-# The tree builder leaves the far end of the core_clk tree, with the port
-# registers of the fabric return edge, about 40 ps after the mean arrival.
-# Their inputs would then take hold buffers for that much, so the buffers
-# above them are upsized before the repair.
-set report [open $stage_dir/late_registers.rpt w]
-set bypassed [bypass_late_buffers $cts_late_register_limit $report]
-puts "Late registers: $bypassed single-load clock buffers taken out"
-estimate_parasitics -placement
-set late_swaps [bring_in_late_registers $cts_late_register_limit $leaf_clock_sizes $report]
-puts "Late registers: [llength $late_swaps] clock buffers upsized"
-estimate_parasitics -placement
-set rehung [rehang_late_leaves $cts_late_register_limit $cts_rehang_levels $report]
-close $report
-puts "Late registers: $rehung leaf buffers hung higher, [remove_unloaded_clock_buffers] unloaded clock buffers taken out"
-estimate_parasitics -placement
-report_clock_skew -digits 1
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -151,14 +151,23 @@ set scan_buffer        BUFx2_ASAP7_75t_R
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_max_skew     30           ;# ps of the 80 allowed, the rest left to routing
 set sram_early         53           ;# ps at SS, the tree's aim for the SRAM clock lead
 set sram_sample        40           ;# feeding registers timed per SRAM
-set cts_late_register_limit 15      ;# ps past the mean, placement estimates at SS
-set cts_rehang_levels  3            ;# buffers above its driver that a late leaf may hang from
-set leaf_clock_sizes   {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set west_port_strip    30.0         ;# um of the west edge that makes the west port region
+set clone_gate_size    128          ;# registers of one clock gate copy at most
+set clone_gate_span    60.0         ;# um that one copy's registers span at most
+set spine_buffer       BUFx16f_ASAP7_75t_SL
+set spine_stage_length 80.0         ;# um of wire a spine stage or a tap drives at most
+set tap_buffer         BUFx16f_ASAP7_75t_SL
+set tap_delay_buffer   BUFx4_ASAP7_75t_SL
+set tap_delay_sizes    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tap_sizes          {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tap_min_sinks      8            ;# registers that make a tap of their own
+set tap_tolerance      8            ;# ps a tap may lie before the latest, placement estimates at SS
+set port_register_aim  10           ;# ps before the mean for capture, after it for launch registers
 set cts_setup_margin   10           ;# ps kept for the routed wires
 set cts_hold_margin    5
 set sram_clock_buffer  BUFx8_ASAP7_75t_SL
@@ -177,6 +186,8 @@ set route_setup_margin 5            ;# ps
 set route_hold_margin  2
 set route_threads      8
 set pin_access_um      0.5          ;# um of clock wire below M5 counted as pin access as the manufacturability script counts it (Integration Notes, section 7.1)
+set trunk_rounds       3            ;# rounds of the trunk stage at most
+set trunk_full_route_nets 5         ;# trunk nets that one full route at M5 takes on
 set route_time_limit   1500         ;# s of detailed routing
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules          $platform_dir/rcx_patterns.rules

@@ -72,14 +72,23 @@ proc low_trunk_nets {} {
     return $found
 }
 
-set low_nets [low_trunk_nets]
+# The router's lowest layer holds for every net that it touches, and nets
+# that it moves aside to make way for the trunk nets cannot reach their pins
+# from M5 and up, so that a full route at M5 diverges when many trunk nets
+# are ripped. Such a round runs the first pass alone at M5, for the trunk
+# nets, and then a full route at the signal layers to clear what that pass
+# left. A round with few trunk nets left routes them in full at M5, since
+# the full route at the signal layers can take the same nets low again, and
+# with a seed of its own, so that a net left low tries another way.
 set out [open $stage_dir/trunk_nets.rpt w]
+set low_nets [low_trunk_nets]
 puts $out "trunk nets with wire below [lindex [split $clock_layers -] 0] before this stage: [llength $low_nets]"
 foreach net $low_nets {
     puts $out "  [$net getName]"
 }
-
-if {[llength $low_nets] > 0} {
+set round 0
+while {[llength $low_nets] > 0 && $round < $trunk_rounds} {
+    incr round
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
     foreach net $low_nets {
@@ -87,20 +96,27 @@ if {[llength $low_nets] > 0} {
     }
     global_route -end_incremental
     move_trunk_guides $low_nets
-
     set_thread_count $route_threads
-    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $clock_layers -] 0] -verbose 1
+    if {[llength $low_nets] > $trunk_full_route_nets} {
+        detailed_route -output_drc $stage_dir/drc_trunk.rpt -bottom_routing_layer [lindex [split $clock_layers -] 0] \
+            -droute_end_iter 1 -verbose 1
+        detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+            {*}$eco_route_options -verbose 1
+    } else {
+        detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $clock_layers -] 0] \
+            -or_seed $round {*}$eco_route_options -verbose 1
+    }
     check_antennas
 
-    # Every ripped net is routed again, and none keeps wire below M5.
+    # Every ripped net is routed again.
     foreach net $low_nets {
         if {[$net getWire] eq "NULL"} {
             error "trunk: [$net getName] has no wire after routing"
         }
     }
-    set left [low_trunk_nets]
-    puts $out "trunk nets with wire below [lindex [split $clock_layers -] 0] after this stage: [llength $left]"
-    foreach net $left {
+    set low_nets [low_trunk_nets]
+    puts $out "trunk nets with wire below [lindex [split $clock_layers -] 0] after round $round: [llength $low_nets]"
+    foreach net $low_nets {
         puts $out "  [$net getName]"
     }
 }
