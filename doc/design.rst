@@ -777,8 +777,13 @@ fakeram7_64x256 draws about 7 mA, so its stacks from M8 to its M4 pins must
 come to no more than about 0.7 ohm on each net, which is about 60 single-cut
 stacks (5 mV). The sign-off analysis of run 12, with the workload run's
 activity and ideal supplies at the M9 pins, gave 2.74% (19.2 mV), within the
-specification's 3% but above the 2% planned for the block. It rests on the
-macro loads above and is therefore an estimate.
+specification's 3% but above the 2% planned for the block, with the worst
+drop at the four small macros. Each draws half a bank macro's current
+through two M8 straps and two M5 strap pairs, so the grid stage gives every
+macro under 100 um2 M5 strap pairs at the finest pitch (a quarter of the
+bank pitch) and M8 straps 1.2 um wide (0.5 um on the 6 um high header
+macros). With them the drop is 1.31% on VDD and 1.20% on VSS (run 46). The
+figures rest on the macro loads above and are therefore estimates.
 
 9. Clock Tree
 =============

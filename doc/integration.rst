@@ -152,21 +152,21 @@ edge beside the wlk\_ pins. The two clocks are asynchronous, and the block
 needs no phase relation between them. Each tree is held within the insertion
 delay limit of the Breccia-IBR Design Specification, section 9, at every
 corner. The top balances the port's neighbours against the insertion delay
-measured on the block, which is given for run 34, the layout of release 1.1,
+measured on the block, which is given for run 46, the layout of release 1.2,
 in the following table.
 
 ==========  ======  ==============  ==============  =============
 Clock       Corner  Mean insertion  Max insertion   Register skew
 ==========  ======  ==============  ==============  =============
-core_clk    SS      279.1           317.4           67.9
-core_clk    TT      215.8           252.5           59.2
-core_clk    FF      182.9           218.8           54.5
-walker_clk  SS      146.2           148.6           5.2
-walker_clk  TT      108.9           111.6           5.4
-walker_clk  FF      89.7            92.4            5.9
+core_clk    SS      294.0           334.2           62.7
+core_clk    TT      232.4           266.5           47.5
+core_clk    FF      200.7           230.9           44.2
+walker_clk  SS      174.1           184.6           20.3
+walker_clk  TT      134.4           141.3           14.2
+walker_clk  FF      114.3           118.8           12.4
 ==========  ======  ==============  ==============  =============
 
-All figures are in ps and come from the skew script of run 34 on the
+All figures are in ps and come from the skew script of run 46 on the
 parasitics that the sign-off command extracted from the final layout, read
 with each corner's libraries. The mean and the maximum are taken over the
 registers. The SRAM clock pins are left out, because they are clocked ahead
@@ -184,8 +184,8 @@ from the clock edge at the block's register nearest its mean clock arrival,
 so the budgets hold as given when the top clocks the neighbour's registers at
 that arrival. Sign-off takes this mean over the registers' clock pins, midway
 between early and late arrival, and it differs from the skew script's mean
-of section 6.1. In run 34 it was 259.1 ps at SS, 200.8 ps at TT and 170.6 ps
-at FF for core_clk, and 134.5, 100.5 and 82.8 ps for walker_clk (sign-off).
+of section 6.1. In run 46 it was 273.0 ps at SS, 216.2 ps at TT and 187.0 ps
+at FF for core_clk, and 160.7, 124.4 and 106.0 ps for walker_clk (sign-off).
 
 ===================================  ==========  =====  ===========  ============
 Interface                            Clock       Mode   Input delay  Output delay
@@ -207,8 +207,8 @@ BUFx4_ASAP7_75t_R and every output as loaded with 3 fF. The time that these
 budgets leave inside the block is derived in the Breccia-IBR Design
 Specification, section 10.1.
 
-In run 34 every port met its budget in both modes at SS, TT and FF
-(sign-off), and the worst hold slack of the block was +9.4 ps at FF. An
+In run 46 every port met its budget in both modes at SS, TT and FF
+(sign-off), and the worst hold slack of the block was +7.6 ps at FF. An
 input must not change before the clock edge at the block's mean arrival.
 
 core_rst_n and walker_rst_n are asynchronous and need no timing against
@@ -244,15 +244,15 @@ chain into its chain list, from which the test patterns are made.
 The tester must hold both reset pins high while the chains shift. Sign-off
 times the func and shift modes only, and no capture mode is constrained.
 
-The scan figures of run 34 are given in the following table.
+The scan figures of run 46 are given in the following table.
 
 =============================  ===========================================
-Figure                         Run 34
+Figure                         Run 46
 =============================  ===========================================
 scan flops                     10,234, of which 560 on walker_clk
 chain length                   640 flops (chains 0 to 9), 639 flops
                                (chains 10 to 15)
-shift setup at SS              +743.5 ps (sign-off)
+shift setup at SS              +686.0 ps (sign-off)
 shift simulation               16 of 16 chains shift (scan shift check)
 =============================  ===========================================
 
@@ -294,27 +294,19 @@ Every M9 strap is 0.16 um wide and runs the full height of the die. The
 straps of each net repeat at a pitch of 5.12 um, and VDD and VSS alternate
 2.56 um apart. At the frozen outline the VSS straps are centred at
 x = 2.192 + 5.12 n um for n from 0 to 79, and the VDD straps at
-x = 4.752 + 5.12 n um for n from 0 to 78, as built in runs 12, 19 and 34. The LEF view
+x = 4.752 + 5.12 n um for n from 0 to 78, as built in runs 12, 19, 34 and 46. The LEF view
 carries them as the supply pins.
 
 The specification's static IR drop limit of 3% applies from the top's supply
 to every cell. The block's own drop adds to the top's drop down to the M9
 pins, so the limit is shared between the levels. The block's grid was planned
-for at most 2%. Sign-off gave 2.74% in run 34 (19.15 mV on VSS, with ideal
-supplies at the M9 pins), the same grid and drop as release 1.0's, which
-leaves 0.26% of the 3% to the top. The figure is an estimate, because the
-SRAM macros' loads are estimates.
-
-The worst drop lies at the four small macros, the replay payload macros and
-the completion header macros, which draw half the current of a bank macro
-through two M8 straps and two M5 strap pairs each. A grid with M5 straps at
-the finest pitch and wider M8 straps over the small macros, built in the
-grid stage, gave 1.31% on VDD and 1.20% on VSS (run 24), but the clock tree
-did not close on the placements built on it (runs 23, 24, 28 and 31; Runs
-22 to 35: Release 1.1, section 3), so release 1.1 keeps release 1.0's grid.
-The top must therefore hold its own drop down to the block's M9 pins to
-0.26% of the supply, or 1.8 mV. The block's planned share of 2%, which
-would leave the top 1%, remains open (signoff/pending).
+for at most 2%, with M5 straps at the finest pitch and wider M8 straps over
+the four small macros (the replay payload and completion header macros).
+Sign-off gave 1.31% on VDD (9.19 mV at u_reasm.u_bank0_hi.u_ram) and 1.20%
+on VSS (8.39 mV at u_replay.u_payload1.u_ram) in run 46, with ideal supplies
+at the M9 pins. The block therefore takes 1.31% of the 3%, and the top may
+drop 1.69% of the supply, or 11.8 mV, down to the block's M9 pins. The
+figures are estimates, because the SRAM macros' loads are estimates.
 
 7.1 Manufacturability Scripts
 -----------------------------

@@ -53,6 +53,17 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 33    2026-12-21  layout checks   --           --         --        44           0           --               release_1_1.rst
 34    2026-12-21  sign-off        +61.6        --         +9.4      44           0           8,395            release_1_1.rst
 35    2026-12-21  sign-off        +61.6        --         +9.4      --           0           8,395            release_1_1.rst
+36    2026-12-21  detailed route  +49.8        0          +10.9     44           0           --               release_1_2.rst
+37    2026-12-21  clock tree      --           --         --        --           --          --               release_1_2.rst
+38    2026-12-21  detailed route  +32.6        --         +8.1      13           --          --               release_1_2.rst
+39    2026-12-21  clock tree      --           --         --        --           --          --               release_1_2.rst
+40    2026-12-21  detailed route  --           --         --        --           --          --               release_1_2.rst
+41    2026-12-21  global route    --           --         --        5            --          --               release_1_2.rst
+42    2026-12-21  detailed route  +73.2        0          +11.3     8            0           --               release_1_2.rst
+43    2026-12-21  detailed route  +59.9        0          +8.4      7            0           --               release_1_2.rst
+44    2026-12-21  detailed route  +42.6        0          +9.4      8            0           --               release_1_2.rst
+45    2026-12-21  detailed route  +50.8        0          +9.5      11           0           --               release_1_2.rst
+46    2026-12-22  sign-off        +64.3        --         +7.6      8            0           8,424            release_1_2.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -95,7 +106,18 @@ checks alone (with --only), and run 34 make signoff on a clean clone at
 commit 07320ff, whose layout is run 33's. Run 35 is the release run on run
 34's build at commit 0c9f4b9.
 
-runs/signoff.csv holds the main figures of run 34. It is written by the
+Runs 36 to 45 are the flow's own timing after the trunk stage (after the
+second ECO round in run 38), with the flow's extracted parasitics, on the
+small-macro grid's placement; run 36 is ``make final`` on a clone of v1.1,
+on release 1.1's placement. Runs 37 and 39 stopped at the clock tree stage,
+run 40 in the trunk stage and run 41 at the session's end, and their
+figures were not kept beyond those in their record.
+
+Run 46 is make signoff on a clean clone at commit 7d969ab, with the
+sign-off command's figures and the flow's global-route overflow before
+repair; its layout is run 44's.
+
+runs/signoff.csv holds the main figures of run 46. It is written by the
 sign-off command's --record option, and its record check compares later
 runs with it.
 
