@@ -809,7 +809,8 @@ them to 5% of the period (55.6 ps for core_clk), and an 80 ps tree could put
 them 62 ps from the mean.
 
 The tree stage builds the top of each tree by script from the floorplan, and
-the tree builder builds and balances everything below the taps. Every object
+the tree builder builds and balances every clock net around what the script
+placed. Every object
 is found by query on the placed database, so that the same stage, with the
 same settings, serves any placement of the frozen floorplan. The parts are
 given in the following table, from the clock pin down.
@@ -869,8 +870,8 @@ with the delay of the branches below them, so that it pads the nets above
 the register taps, root and spine nets included, to the depth of the gated
 branches (a gate, its copy and the builder's subtree below it, 135 to 170 ps
 at SS). The builder's list leaves out BUFx4, because a BUFx4 padding a spine
-net drove 47 to 49 fF at 73 to 144 ps slew and its branch came out of
-routing up to 68 ps after the mean arrival (run 42).
+net drove 48.9 fF at a 144 ps slew and its branch came out of routing up to
+68 ps after the mean arrival (run 42).
 
 The tap balance then times every tap at SS on placement estimates, as the
 mean clock arrival of the registers below it less its aim (10 ps early for

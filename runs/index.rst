@@ -64,6 +64,7 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 44    2026-12-21  detailed route  +42.6        0          +9.4      8            0           --               release_1_2.rst
 45    2026-12-21  detailed route  +50.8        0          +9.5      11           0           --               release_1_2.rst
 46    2026-12-22  sign-off        +64.3        --         +7.6      8            0           8,424            release_1_2.rst
+47    2026-12-22  sign-off        +64.3        --         +7.6      --           0           8,424            release_1_2.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -115,7 +116,8 @@ figures were not kept beyond those in their record.
 
 Run 46 is make signoff on a clean clone at commit 7d969ab, with the
 sign-off command's figures and the flow's global-route overflow before
-repair; its layout is run 44's.
+repair; its layout is run 44's. Run 47 is the release run on run 46's build
+at commit 9822147.
 
 runs/signoff.csv holds the main figures of run 46. It is written by the
 sign-off command's --record option, and its record check compares later

@@ -218,6 +218,12 @@ check had nothing to compare. The command ended as follows.
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS breccia_ibr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The final layout of run 46 is shown below without its routing, as the
+README shows it (``make doc/layout.png``).
+
+.. image:: ../doc/layout.png
+   :width: 480
+
 The main figures against run 34, the sign-off of release 1.1, are given in
 the following table (sign-off).
 
@@ -326,3 +332,22 @@ static IR drop, VDD and VSS                  2.51%, 2.74%                 1.31%,
 global route overflow, before repair         44 edges                     8 edges (open)
 hold buffers                                 5,341                        5,349 (open)
 ===========================================  ===========================  =============================================
+
+9. Release Run (Run 47)
+=======================
+
+Run 47 is ``signoff run signoff/breccia_ibr.toml --release -j 12`` on run
+46's build, in a checkout of v1.2 (commit 9822147) beside the project's
+folder, so that the lock check compared the locked limits. The record check
+compared the run's figures with runs/signoff.csv, which holds run 46's. It
+took about 46 minutes and ended as follows.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 46's: setup +64.3 ps at SS, hold +7.6 ps at FF,
+194.35 mW and 8,423.7 um2 of cells. The project's own checks are not part
+of the release run, and run 46's stand for the same build.
