@@ -521,12 +521,49 @@ shift  1        1          10 ns       10 ns
 
 In shift mode both clocks are driven by the tester. The scan flops are
 inserted in the layout, after synthesis, and scan_out is tied low until then.
-Sixteen chains are balanced to within one flop and ordered by placement, about
-640 flops each at the 10,249 registers of the first synthesis (estimate). Run
-12 has 10,234 scan flops in chains of 639 and 640. A chain that passes from
-one clock domain to the other does so through a lockup latch. No chain ends on
-a synchronizer's first stage, so a value that the first stage caught from the
-other domain passes at least one more flop before it reaches scan_out.
+The chains are given in section 5.6.
+
+5.6 Scan Chains
+---------------
+
+Sixteen chains are balanced to within one flop, about 640 flops each at the
+10,249 registers of the first synthesis (estimate). Run 12 has 10,234 scan
+flops in chains of 639 and 640. Each chain enters through a buffer from its
+scan_in pin and leaves through the port buffer of its scan_out pin. Every
+flop's QN drives the next SI, so the shifted value inverts at each flop.
+
+The chains are stitched after placement and ordered again once the clock
+tree is built. The stitch gives each of the fifteen core_clk chains the flops
+of one region of the core, five columns of three, and chain 15 the walker_clk
+flops followed by the core_clk flops nearest to them. It fixes each chain's
+members, its length and its one passage between clock domains, which goes
+through a lockup latch. The tree stage then orders the flops of each chain
+within each clock domain, before any timing repair, as follows.
+
+- Flops that hang on the same leaf net of the tree (the net at their clock
+  pins) follow one another, in a short path that starts near the end of the
+  group before.
+- The leaf groups follow one another from the latest-clocked to the
+  earliest, by the mean arrival of each group at FF on the tree stage's
+  estimates, so that a shift path that passes between leaves is launched
+  later than it is captured.
+- No chain ends on a synchronizer's first stage, so a value that the first
+  stage caught from the other domain passes at least one more flop before
+  it reaches scan_out.
+
+A shift path between two flops of one leaf net sees only that net's wire
+skew, a few ps, and the early and late derates apply to that wire alone,
+since the flops share the rest of the tree. A path between leaves sees the
+skew between them and the derates on every branch that the two flops do
+not share, which on a tree of about 190 ps at FF reaches about 19 ps. In
+release 1.2 the chains followed placement across taps and gates, and 2,004
+hold buffers padded register-to-scan-input paths (Runs: Release 1.3,
+section 2). Ordering the groups late to early turns a crossing's skew into
+hold margin at every corner where the order holds, and shift mode's 10 ns
+period leaves setup untouched. The chains keep their members, so they stay
+balanced and keep the domain split and the lockup latch. The tree stage
+writes the scan definition that the scan shift simulation reads, in place of
+the stitch's.
 
 6. Size
 =======
@@ -820,9 +857,10 @@ Part                Structure
 ==================  ==========================================================
 root                one BUFx24 in the first row, its input straight above the
                     clock pin (section 9.2)
-spines              one for each region: a BUFx16f every 80 um or less along
-                    the way, north or south first, the last one 80 um or less
-                    short of the region's taps
+spines              one for each region, all of one clock with the same
+                    number of BUFx16f stages and the same length, that of
+                    the farthest region (section 9.3), the last stage at the
+                    centroid of the region's sinks
 taps                BUFx16f cells, placed at the centroid of their sinks, on
                     the end of their region's spine: one for the registers
                     of each region and one for its clock gates, so that no
@@ -833,9 +871,9 @@ taps                BUFx16f cells, placed at the centroid of their sinks, on
                     whose registers are mostly capture or mostly launch
                     registers. A register group of fewer than eight joins
                     the nearest larger one.
-tree builder        every clock net around the held root, spines and taps,
-                    with BUFx8 and BUFx12f only, held to a skew of 30 ps and
-                    to the slew and fanout limits of the cells' Liberty views
+tree builder        every clock net below the taps, with BUFx8 and BUFx12f
+                    only, held to a skew of 30 ps and to the slew and fanout
+                    limits of the cells' Liberty views
 clock gates         a copy of a gate for every part of its registers that
                     spans more than 60 um or holds more than 128 registers
 SRAM clocks         one BUFx8 at each SRAM's clock pin, hung on the register
@@ -866,22 +904,19 @@ central south  the rest of the core
 The spines and taps are the only clock cells whose place the stage chooses.
 They are placed first and held, and the tree builder then builds every
 clock net around them, below the gates too. It balances each net's sinks
-with the delay of the branches below them, so that it pads the nets above
-the register taps, root and spine nets included, to the depth of the gated
-branches (a gate, its copy and the builder's subtree below it, 135 to 170 ps
-at SS). The builder's list leaves out BUFx4, because a BUFx4 padding a spine
-net drove 48.9 fF at a 144 ps slew and its branch came out of routing up to
-68 ps after the mean arrival (run 42).
+with the delay of the branches below them, and so it also buffers the root
+and spine nets to pad the register taps to the depth of the gated branches
+(a gate, its copy and the builder's subtree below it, 135 to 170 ps at SS).
+Those buffers differ from region to region, so the stage takes them out
+again once the builder is done, and every region reaches its taps through
+the root, its spine and nothing else. The builder's list leaves out BUFx4,
+because a BUFx4 padding a spine net drove 48.9 fF at a 144 ps slew and its
+branch came out of routing up to 68 ps after the mean arrival (run 42).
 
-The tap balance then times every tap at SS on placement estimates, as the
-mean clock arrival of the registers below it less its aim (10 ps early for
-input capture registers, 10 ps late for output launch registers, 0 for the
-rest), and puts delay buffers in front of each tap that lies more than 8 ps
-before the latest, as many as fit in the shortfall. The last buffer of each
-tap, or the tap itself where it has none, is then sized to the nearest fit.
-The balance runs again after the SRAM clock buffers are hung, because they
-load the nets they hang on. No other step changes the tree, and timing
-repair leaves the stage's own cells alone.
+The tap balance then pads the taps with delay buffers, as section 9.3
+gives. The balance runs again after the SRAM clock buffers are hung,
+because they load the nets they hang on. No other step changes the tree,
+and timing repair leaves the stage's own cells alone.
 
 A clock gate is copied where its registers spread, because a gate that
 clocks 512 registers across the bank array needs a subtree of about 150 ps
@@ -891,13 +926,14 @@ construction. The tree builder then builds each gate's subtree from the
 gate's output, so that an ICGx1 drives the builder's first buffers and not
 the registers' spread.
 
-The insertion delay follows from the deepest branch. At SS on placement
-estimates a spine stage of 80 um takes about 30 ps, and the far taps (west
-ports and east return, about 280 um from the root) see their input about
-190 ps after the clock pin. The gated branches below a tap take 135 to
-170 ps and the register branches 50 to 120 ps, so that the builder's
-padding brings every tap to about 300 ps on placement estimates, and
-routing brings the mean arrival to 280 to 295 ps at SS.
+The insertion delay follows from the deepest branch. At SS a spine stage of
+80 um takes about 30 ps, and the spines, all as long as the farthest (the
+west ports, about 320 um from the root), bring every region's taps their
+input about 190 ps after the clock pin (estimate). The gated branches below
+a tap take 135 to 170 ps and the register branches 50 to 120 ps, so that the
+padding brings every tap to about 300 ps, against the 350 ps ceiling. In
+release 1.2, whose far spines had the same length, routing brought the mean
+arrival to 273 ps at SS (run 46).
 
 9.1 SRAM Clock Lead
 -------------------
@@ -1004,6 +1040,65 @@ few violations that the first pass leaves, and it repeats for any trunk
 net that is still low, three rounds at most. Every other net keeps its
 wires, and the stage stops if a net it removed has no wire afterwards.
 
+9.3 Balance at Every Corner
+---------------------------
+
+A branch of the tree is a chain of cells and wires, and the two scale apart
+between corners. The kit has one set of RC rules for all corners, so a
+wire's delay stays put, while the cells' delays shrink to about 0.68 of
+their SS value at FF (the mean insertion delay of run 46 is 273 ps at SS
+and 187 ps at FF). Two branches that match at SS therefore match at FF only
+if they hold about the same wire and the same cells. In release 1.2 they did
+not: the far regions reached their taps over three spine stages and about
+280 um of wire, the near ones over one stage and buffers that the builder or
+the balance added in its place. On run 46's routed block the far taps moved
+9 to 12 ps later against the mean from SS to FF and channel A's taps 10 ps
+earlier, and the one channel B capture tap that the SRAM buffers had loaded
+lay 31 ps after the mean at SS (Runs: Release 1.3, section 2).
+
+Three rules hold the balance at every corner.
+
+- The branches are made alike. Every spine of a clock has the farthest
+  region's length L and n = ceil(L / 80 um) stages, so each stage drives
+  about L / n of wire and one BUFx16f at every region. A nearer region's
+  spine takes a detour along its shorter leg: the path first runs the
+  detour's half out, then the longer leg, then the detour back and the
+  shorter leg, and the stages stand evenly along it. Between two
+  consecutive stages the path never turns back, so the routed wire between
+  them equals its length on the path. The builder's buffers on the root and
+  spine nets are taken out (section 9), and the padding in front of a tap
+  is of the same SLVT buffers as the rest of the tree.
+- The balance is timed on estimates made from the kit's extraction rules,
+  which foretell the extracted wire where the router will lay it. On
+  run 46's final placement these put every tap within 9 ps of its
+  extracted arrival at SS, against up to 18.5 ps for estimates from the
+  platform's wire values.
+- The balance is timed at FF and at SS together. A tap's lateness at a
+  corner is the mean clock arrival of its registers less its aim, the aim
+  being 10 ps early for input capture registers, 10 ps late for output
+  launch registers and 0 for the rest. Delay buffers go in front of each
+  tap that lies more than 8 ps before the latest at FF, as many as fit in
+  the shortfall, because hold binds at FF. The last buffer of each tap, or
+  the tap itself where it has none, is then sized to the size whose worse
+  miss of the two corners is least.
+
+The register that the port budgets count from is the one nearest the mean
+arrival at every corner (midway between early and late arrival). On run 46
+that register lies 0.3 ps or less from the mean at SS, TT and FF. The
+27.7 ps quoted against it in release 1.2 was the capture register's late
+arrival less the reference register's early arrival of the worst input hold
+path at FF, which the input's hold check sees in full: the 5% early and late
+derates apply to the whole of both clock paths there, since a port's
+reference register gets no credit for the tree that it shares with the
+capture register. Together with the hold uncertainty and the register's
+hold time, an input path at FF needs about 43 ps plus the capture
+register's offset from the mean, against about 13 ps of input buffer and
+wire, so an input capture register at the mean needs about three BUFx2 of
+hold padding, and one 10 ps early needs about two. A larger aim would trade
+these for hold padding on the paths that the capture registers launch, such
+as the reassembly input register into the buffer entries, which had 15 ps
+of hold slack at FF on run 46.
+
 10. Timing Budgets
 ==================
 
@@ -1064,7 +1159,19 @@ setup and hold checks. The project's exception check times every
 register-to-register exception in both modes and fails one that covers a
 pair of registers on the same clock.
 
-10.4 Threshold Voltages
+10.4 Hold Repair
+----------------
+
+Hold is repaired three times: in the tree stage on estimates, at global
+route, and in the ECO rounds on the extracted wires, with margins of 5 ps,
+2 ps and 2 ps. Each repair pads only the ends that miss its margin and keeps
+nothing in hand beyond it, because each later repair sees better wires than
+the one before and mends what those wires take away. In release 1.2 the
+repairs also padded ends that met their margin narrowly: at global route
+12 ends missed and 2,490 hold buffers went in (run 46), most of them on
+paths that met hold at FF on the routed block without them.
+
+10.5 Threshold Voltages
 -----------------------
 
 SLVT cells are at most 35% of the cell count. LVT is unrestricted.
