@@ -211,7 +211,7 @@ if {$misses == 0} {
 write_db  $stage_dir/$eco_stage.odb
 write_def $stage_dir/$eco_stage.def
 
-extract_parasitics -ext_model_file $rcx_rules {*}$extraction_options
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$eco_stage.spef
 read_spef  $stage_dir/$eco_stage.spef
 report_scenes $stage_dir/slack.rpt

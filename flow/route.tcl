@@ -110,7 +110,7 @@ write_def $stage_dir/route.def
 
 # The database is written first, as extraction drops the router's patches.
 # The ECO stage times the routed block from this SPEF.
-extract_parasitics -ext_model_file $rcx_rules {*}$extraction_options
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/route.spef
 read_spef  $stage_dir/route.spef
 report_scenes $stage_dir/slack.rpt

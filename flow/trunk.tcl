@@ -126,7 +126,7 @@ write_db  $stage_dir/trunk.odb
 write_def $stage_dir/trunk.def
 
 # Timing of the block as it leaves the layout, with the clock nets' new wires
-extract_parasitics -ext_model_file $rcx_rules {*}$extraction_options
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/trunk.spef
 read_spef  $stage_dir/trunk.spef
 report_scenes $stage_dir/slack.rpt

@@ -29,7 +29,7 @@ if {$kind eq "lef"} {
 if {$kind eq "spef"} {
     set_thread_count 4
     read_db $flow_dir/final/final.odb
-    extract_parasitics -ext_model_file $rcx_rules {*}$extraction_options
+    extract_parasitics -ext_model_file $rcx_rules
     write_spef $view.spef
 }
 
