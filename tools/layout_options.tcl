@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_options.tcl : router and extraction options of the layout tool
+# layout_options.tcl : router, repair and estimate options of the layout tool
 # ==============================================================================
 
 # Options that the layout tool adds to OpenROAD's commands. The layout
@@ -15,5 +15,11 @@ set eco_route_options   [list -droute_time_limit $eco_time_limit]
 # Rule check of a routed database, without routing
 set route_check_options {-check_only}
 
-# Extraction that goes on where a net's wire misses a pin
-set extraction_options  {-allow_connection_faults}
+# Hold repair that pads only the ends that miss the margin
+set hold_repair_options {-hold_missed_only}
+
+# Parasitic estimates that foretell extraction by the given rules. The
+# platform's set_wire_rc values stay in force for a tool without it.
+proc estimate_from_extraction_rules {rules} {
+    set_extraction_rules_file -flow $rules
+}
