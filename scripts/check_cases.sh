@@ -107,6 +107,18 @@ expect clock_skew_unbalanced 1 \
 expect clock_skew_flop_on_port 1 '^clock_skew: FAIL FF core_clk: no clock tree' -- \
     env CHECK_DB=$cases/clock_skew_flop_on_port.def CHECK_SDC=$cases/clock_skew_unbalanced.sdc CHECK_CORNER=FF \
     openroad -exit scripts/clock_skew.tcl
+# The same tree with the capture register on the late branch and the launch
+# register on the early one.
+expect clock_skew_sides 1 \
+    '^clock_skew: FAIL SS core_clk port register sides: 1 capture registers after the mean arrival, 1 launch registers before it' -- \
+    env CHECK_DB=$cases/clock_skew_sides.def CHECK_SDC=$cases/clock_skew_unbalanced.sdc CHECK_CORNER=SS \
+    openroad -exit scripts/clock_skew.tcl
+# No register lies within 10 ps of the mean at both corners, and a table
+# with an unparsed line cannot be read.
+expect clock_reference_drift 1 '^clock_reference: FAIL core_clk reference reg_b: \+15\.0 ps at FF' -- \
+    scripts/clock_reference 10 $cases/clock_reference_SS.tsv $cases/clock_reference_FF.tsv
+expect clock_reference_unparsed 2 '^clock_reference: FAIL cannot run: .*unparsed line' -- \
+    scripts/clock_reference 10 $cases/clock_reference_SS.tsv $cases/clock_reference_unparsed.tsv
 
 # Two SRAMs with the same lead, one behind a register alone and one behind four
 # buffers. Only the first must fail, on its own bound.

@@ -11,6 +11,9 @@ CHECK_CHAINS  ?= $(FLOW_DIR)/$(CHECK_STAGE)/chains.txt
 CHECK_SPEF    ?=
 CHECK_PLACED_DB ?= $(FLOW_DIR)/place/place.def
 SKEW_CORNERS  ?= SS TT FF
+# ps from the mean arrival at every corner for the register that the port
+# budgets count from
+REFERENCE_LIMIT ?= 10
 
 .PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew exceptions scan-shift \
         abstract-view model-arcs check-cases check-case-reset-x check-case-scan-shift
@@ -52,7 +55,8 @@ manufacturability:
 
 # Two sessions for each corner. The first times each SRAM's shortest input
 # path on the placed netlist, which sets the SRAM's least clock lead in the
-# second. Every corner runs before the target fails.
+# second, and the second writes each register's arrival for the reference
+# check that follows. Every corner runs before the target fails.
 clock-skew:
 	mkdir -p $(CHECKS_DIR)/clock_skew
 	failed=0; for corner in $(SKEW_CORNERS); do \
@@ -63,11 +67,15 @@ clock-skew:
 	    grep '^sram_paths:' $$log || { tail -20 $$log; status=2; }; \
 	    test $$status -eq 0 || failed=1; \
 	    log=$(CHECKS_DIR)/clock_skew/$$corner.log; status=0; \
+	    arrivals=$(CHECKS_DIR)/clock_skew/arrivals_$$corner.tsv; rm -f $$arrivals; \
 	    CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_SRAM_PATHS=$$paths \
-	        openroad -threads 4 -exit scripts/clock_skew.tcl > $$log 2>&1 || status=$$?; \
+	        CHECK_ARRIVALS=$$arrivals openroad -threads 4 -exit scripts/clock_skew.tcl > $$log 2>&1 || status=$$?; \
 	    grep '^clock_skew:' $$log || { tail -20 $$log; status=2; }; \
 	    test $$status -eq 0 || failed=1; \
-	done; exit $$failed
+	done; \
+	scripts/clock_reference $(REFERENCE_LIMIT) $(foreach corner,$(SKEW_CORNERS),$(CHECKS_DIR)/clock_skew/arrivals_$(corner).tsv) \
+	    || failed=1; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Path exceptions
@@ -166,3 +174,33 @@ check-case-scan-shift:
 	    grep -v ' PASS ' $(CASES_DIR)/scan_shift_broken/judge.log; \
 	    test $$status -eq 1 && grep -q '^scan_shift: FAIL chain  5 ' $(CASES_DIR)/scan_shift_broken/judge.log \
 	    && test $$(grep -c ' FAIL ' $(CASES_DIR)/scan_shift_broken/judge.log) -eq 1
+
+# ------------------------------------------------------------------------------
+# Hold buffer causes
+# ------------------------------------------------------------------------------
+
+# The worst hold path through every chain of hold buffers, one corner and mode
+# a session, on the final layout with sign-off's parasitics of that corner.
+# It gives the run records their cause counts and is no check of its own.
+HOLD_CORNERS  ?= FF
+HOLD_MODES    ?= func shift
+HOLD_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
+HOLD_MACROS    = fakeram7_64x256 fakeram7_64x28 fakeram_32x46
+
+.PHONY: hold-causes
+hold-causes:
+	mkdir -p $(CHECKS_DIR)/hold_causes
+	failed=0; for corner in $(HOLD_CORNERS); do \
+	    libs=""; for vt in R L SL; do for group in AO INVBUF OA SEQ SIMPLE; do \
+	        libs="$$libs $$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}VT_$${corner}_nldm_*.lib* | head -1)"; \
+	    done; done; \
+	    for macro in $(HOLD_MACROS); do libs="$$libs $(PLATFORM_DIR)/lib/NLDM/$$macro.lib"; done; \
+	    for mode in $(HOLD_MODES); do \
+	        out=$(CHECKS_DIR)/hold_causes/$${mode}_$$corner; status=0; \
+	        HOLD_DB=$(FLOW_DIR)/final/final.odb HOLD_SPEF=$(HOLD_SPEF_DIR)/$$corner.spef HOLD_LIBS="$$libs" \
+	            HOLD_CORNER=$$corner HOLD_MODE=$$mode HOLD_OUT=$$out.tsv HOLD_TAPS=$${out}_taps.tsv \
+	            $(LAYOUT) -exit scripts/hold_causes.tcl > $$out.log 2>&1 || status=$$?; \
+	        grep '^hold_causes: \(PASS\|FAIL\)' $$out.log || { tail -20 $$out.log; status=2; }; \
+	        test $$status -eq 0 || failed=1; \
+	    done; \
+	done; exit $$failed

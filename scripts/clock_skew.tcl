@@ -5,8 +5,10 @@
 # openroad -exit scripts/clock_skew.tcl, with CHECK_DB naming a DEF (or an ODB
 # that OpenROAD wrote), CHECK_CORNER one of SS, TT and FF, CHECK_SRAM_PATHS
 # naming the corner's file from sram_paths.tcl when the block has SRAMs, and
-# optionally CHECK_SDC (default SDC_FUNC) and CHECK_SPEF. Exits 1 on a miss,
-# no clock tree included, and 2 when it cannot run.
+# optionally CHECK_SDC (default SDC_FUNC), CHECK_SPEF and CHECK_ARRIVALS, a
+# table of each register's clock arrival midway between early and late for
+# the clock reference check. Exits 1 on a miss, no clock tree included, and 2
+# when it cannot run.
 
 set insertion_limit     350.0
 set skew_limit          80.0
@@ -267,6 +269,11 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+if {[info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne ""} {
+    set arrival_table [open $::env(CHECK_ARRIVALS) w]
+    puts $arrival_table "# clock register arrival_ps $corner"
+}
+
 # Ports that are clocks, resets or held by case analysis start no port path.
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -310,6 +317,12 @@ foreach clock [all_clocks] {
         if {[lindex $role([get_property [$pin instance] ref_name]) 0] eq "gate"} continue
         if {[get_property [$pin instance] ref_name] in $block_masters} continue
         set register_arrival([get_full_name [$pin instance]]) [arrival $pin]
+        if {[info exists arrival_table]} {
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $early]} { error "no early arrival at [get_full_name $pin]" }
+            puts $arrival_table [format "%s\t%s\t%.3f" $clock_name [get_full_name [$pin instance]] \
+                                     [expr {($early + $register_arrival([get_full_name [$pin instance]])) / 2}]]
+        }
     }
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -341,21 +354,27 @@ foreach clock [all_clocks] {
         [array size register_arrival] $skew_limit]
 
     # Port registers, traced from and to the data ports
-    set port_registers {}
+    set capture_registers {}
+    set side_captures {}
+    set launch_registers {}
     if {[llength $data_inputs] > 0} {
         foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
             set name [get_full_name [$pin instance]]
-            if {[info exists register_arrival($name)]} { lappend port_registers $name }
+            if {![info exists register_arrival($name)]} continue
+            lappend capture_registers $name
+            if {![is_reset_pin $pin]} { lappend side_captures $name }
         }
     }
     if {[llength $data_outputs] > 0} {
         foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
             if {[get_property $pin is_port]} continue
             set name [get_full_name [$pin instance]]
-            if {[info exists register_arrival($name)]} { lappend port_registers $name }
+            if {[info exists register_arrival($name)]} { lappend launch_registers $name }
         }
     }
-    set port_registers [lsort -unique $port_registers]
+    set capture_registers [lsort -unique $capture_registers]
+    set launch_registers  [lsort -unique $launch_registers]
+    set port_registers    [lsort -unique [concat $capture_registers $launch_registers]]
     if {[llength $port_registers] == 0} {
         info_line "$clock_name port registers: none"
     } else {
@@ -373,6 +392,37 @@ foreach clock [all_clocks] {
         result [expr {$beyond == 0}] [format \
             "%s port registers: %d of %d beyond %.0f ps of the mean arrival, worst %.1f ps (%s)" \
             $clock_name $beyond [llength $port_registers] $port_register_limit $worst_gap $worst_name]
+
+        # Input capture registers are clocked at or before the mean, output
+        # launch registers at or after it. A register of both kinds is held
+        # to the distance above alone, and so is one that an input reaches
+        # only at its reset pin, which no port budget times.
+        set late_captures 0
+        set early_launches 0
+        set worst_side 0.0
+        set worst_side_name ""
+        foreach name [lsort -unique $side_captures] {
+            if {$name in $launch_registers} continue
+            set over [expr {$register_arrival($name) - $mean_arrival}]
+            if {$over > 0} { incr late_captures }
+            if {$over > $worst_side} {
+                set worst_side $over
+                set worst_side_name $name
+            }
+        }
+        foreach name $launch_registers {
+            if {$name in $capture_registers} continue
+            set over [expr {$mean_arrival - $register_arrival($name)}]
+            if {$over > 0} { incr early_launches }
+            if {$over > $worst_side} {
+                set worst_side $over
+                set worst_side_name $name
+            }
+        }
+        result [expr {$late_captures + $early_launches == 0}] [format \
+            "%s port register sides: %d capture registers after the mean arrival, %d launch registers before it, worst %.1f ps (%s)" \
+            $clock_name $late_captures $early_launches $worst_side \
+            [expr {$worst_side_name eq "" ? "none" : $worst_side_name}]]
     }
 
     # SRAM clock pins against the registers that drive their inputs, a
@@ -421,6 +471,9 @@ foreach clock [all_clocks] {
     set span [expr {[llength $leads] ? [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] : "none measured"}]
     info_line [format "%s SRAM clock lead: %d of %d SRAMs outside their own bounds, leads %s" \
         $clock_name $outside [llength $sram_pins] $span]
+}
+if {[info exists arrival_table]} {
+    close $arrival_table
 }
 
 } message]} {
