@@ -111,7 +111,7 @@ proc registers_below {iterm} {
     } elseif {[is_clock_buffer $inst]} {
         set output [[$inst findITerm Y] getNet]
     } elseif {[[$inst getMaster] isBlock]} {
-        return {}
+        return [list "[$inst getName]/[[$iterm getMTerm] getName]"]
     } else {
         return [list "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
@@ -146,8 +146,15 @@ proc gate_levels {inst} {
     }
 }
 
-# Late clock arrival at SS of every register clock pin and every clock gate
-# output, by name
+# Clock arrival of a pin at SS and at FF, each taken back to the corner's
+# mean between early and late: the late arrival is over the slow scene and
+# the early one over the fast scene, each with its 5% derate.
+proc pin_arrival {pin} {
+    list [expr {[get_property $pin arrival_max_rise] / 1.05}] [expr {[get_property $pin arrival_min_rise] / 0.95}]
+}
+
+# Clock arrival at SS and FF of every register clock pin and every clock
+# gate output, by name
 proc clock_arrivals {} {
     set arrivals {}
     foreach clock {core_clk walker_clk} {
@@ -156,13 +163,15 @@ proc clock_arrivals {} {
             set ref  [get_property $cell ref_name]
             if {[string match fakeram* $ref] || [string match ICG* $ref]} continue
             set iterm [sta::sta_to_db_pin $pin]
-            dict set arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [get_property $pin arrival_max_rise]
+            dict set arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [pin_arrival $pin]
         }
     }
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_clock_gate $inst]} continue
-        set pin [get_pins [$inst getName]/GCLK]
-        dict set arrivals [$inst getName]/GCLK [get_property $pin arrival_max_rise]
+        if {[is_clock_gate $inst]} {
+            dict set arrivals [$inst getName]/GCLK [pin_arrival [get_pins [$inst getName]/GCLK]]
+        } elseif {[[$inst getMaster] isBlock]} {
+            dict set arrivals [$inst getName]/clk [pin_arrival [get_pins [$inst getName]/clk]]
+        }
     }
     return $arrivals
 }
@@ -198,10 +207,15 @@ proc port_registers {} {
     list $capture $launch
 }
 
-# Aim of a register against the common arrival, in ps
+# Aim of a register against the common arrival, in ps. An SRAM clock pin
+# is aimed its lead early.
 proc register_aim {name} {
-    global capture_registers launch_registers port_register_aim
+    global capture_registers launch_registers port_register_aim sram_early
     set inst [lindex [split $name /] 0]
+    set master [[[ord::get_db_block] findInst $inst] getMaster]
+    if {[$master isBlock]} {
+        return [expr {-$sram_early}]
+    }
     set capture [dict exists $capture_registers $inst]
     set launch  [dict exists $launch_registers $inst]
     if {$capture && !$launch} {
@@ -335,14 +349,23 @@ proc split_sinks {sinks size span} {
            [split_sinks [lrange $sorted $half end] $size $span]
 }
 
-# A clock gate whose registers spread wider than the span, or number more
-# than the size, is cloned, one copy for each part of its registers, each
-# at the part's centroid with the same enable, test enable and clock.
-# Returns the count of copies added.
+# A clock gate is cloned, one copy for each part of its registers, each at
+# the part's centroid with the same enable, test enable and clock. Its
+# registers are parted first by aim (input capture, output launch and the
+# rest), so that each copy joins a tap of one aim, and then split where
+# they spread wider than the span or number more than the size. Returns
+# the count of copies added.
 proc clone_clock_gate {gate size span} {
     global block dbu
     set output [[$gate findITerm GCLK] getNet]
-    set parts  [split_sinks [net_sinks $output] $size $span]
+    set by_aim {}
+    foreach sink [net_sinks $output] {
+        dict lappend by_aim [register_aim [[$sink getInst] getName]/[[$sink getMTerm] getName]] $sink
+    }
+    set parts {}
+    dict for {aim sinks} $by_aim {
+        lappend parts {*}[split_sinks $sinks $size $span]
+    }
     if {[llength $parts] < 2} {
         return 0
     }
@@ -374,25 +397,41 @@ proc clone_clock_gate {gate size span} {
 # Tap balance
 # ------------------------------------------------------------------------------
 
-# Mean register arrival less aim, register count and input arrival of the
-# registers below some sink pins
+# Mean register arrival less aim at SS and at FF, register count and input
+# arrival at FF of the registers below some sink pins
 proc sink_lateness {sinks arrivals input_pin} {
-    set times {}
-    set aims  {}
+    set slow {}
+    set fast {}
+    set aims {}
     foreach sink $sinks {
         foreach name [registers_below $sink] {
             if {![dict exists $arrivals $name]} {
                 error "tap balance: no clock arrival at $name below $input_pin"
             }
-            lappend times [dict get $arrivals $name]
-            lappend aims  [register_aim $name]
+            lassign [dict get $arrivals $name] slow_time fast_time
+            lappend slow $slow_time
+            lappend fast $fast_time
+            lappend aims [register_aim $name]
         }
     }
-    if {[llength $times] == 0} {
+    if {[llength $slow] == 0} {
         return {}
     }
-    set input [get_property [get_pins $input_pin] arrival_max_rise]
-    list [expr {[mean_of $times] - [mean_of $aims]}] [llength $times] $input
+    set aim [mean_of $aims]
+    list [expr {[mean_of $slow] - $aim}] [expr {[mean_of $fast] - $aim}] [llength $slow] \
+        [lindex [pin_arrival [get_pins $input_pin]] 1]
+}
+
+# Arrivals at SS and FF of the registers below some sink pins, by name
+proc arrivals_below {sinks} {
+    set arrivals {}
+    foreach sink $sinks {
+        foreach name [registers_below $sink] {
+            set pin [get_pins $name]
+            dict set arrivals $name [pin_arrival $pin]
+        }
+    }
+    return $arrivals
 }
 
 # Lateness of each tap, by name
@@ -411,10 +450,12 @@ proc tap_lateness {taps} {
 
 # Delay buffers in front of the early taps of each group (the taps of one
 # clock), until every member lies within the tolerance of the group's
-# target: its latest member when first timed. A round adds to a member as many buffers as fit in its shortfall at
-# the delay that one buffer gave in the round before, and the last round
-# sizes each member's last delay buffer, or a tap with none, to the nearest
-# fit. Returns the count of buffers added.
+# target at SS: its latest member when first timed. A round adds to a
+# member the nearest count of buffers to its shortfall, at the delay that
+# one buffer gave in the round before. The last round sizes each member's last
+# delay buffer, or a tap with none, to the size whose worse miss of SS and
+# FF is least, the FF miss scaled to SS by the ratio of the targets.
+# Returns the count of buffers added.
 proc balance_taps {taps_by_clock tolerance report} {
     global block tap_targets tap_delay_sizes
     set added 0
@@ -426,33 +467,40 @@ proc balance_taps {taps_by_clock tolerance report} {
         set gains {}
         dict for {clock taps} $taps_by_clock {
             set lateness [tap_lateness $taps]
-            set latest [tcl::mathfunc::max {*}[lmap {name entry} $lateness { lindex $entry 0 }]]
+            # The SRAM taps follow the target and set none.
             if {![dict exists $tap_targets $clock]} {
-                dict set tap_targets $clock $latest
+                set slow_latest [tcl::mathfunc::max {*}[lmap {name entry} $lateness {
+                    if {[string match *_srams $name]} continue; lindex $entry 0 }]]
+                set fast_latest [tcl::mathfunc::max {*}[lmap {name entry} $lateness {
+                    if {[string match *_srams $name]} continue; lindex $entry 1 }]]
+                dict set tap_targets $clock [list $slow_latest $fast_latest]
             }
-            set target [dict get $tap_targets $clock]
+            lassign [dict get $tap_targets $clock] slow_target fast_target
             dict for {name entry} $lateness {
-                lassign $entry late count input
-                set short [expr {$target - $late}]
+                lassign $entry slow_late fast_late count input
+                set short [expr {$slow_target - $slow_late}]
                 set buffers 0
                 set inst [$block findInst $name]
                 if {[is_clock_buffer $inst] || [is_clock_gate $inst]} {
                     if {[dict exists $previous $name]} {
                         lassign [dict get $previous $name] old_late old_buffers
                         if {$old_buffers > 0} {
-                            lappend gains [expr {($late - $old_late) / $old_buffers}]
+                            lappend gains [expr {($slow_late - $old_late) / $old_buffers}]
                         }
                     }
+                    # The nearest count, since the sizing that follows
+                    # takes up a part of a buffer either way.
                     if {$short > $tolerance} {
-                        set buffers [expr {int(floor($short / $step))}]
+                        set buffers [expr {max(1, int(round($short / $step)))}]
                     }
                     for {set added_here 0} {$added_here < $buffers} {incr added_here} {
                         delay_tap $inst
                     }
-                    dict set previous $name [list $late $buffers]
+                    dict set previous $name [list $slow_late $buffers]
                 }
-                puts $report [format "round %d %-10s %-44s %5d registers, input %6.1f ps, below it %6.1f ps, %6.1f ps short of %6.1f ps, %d buffers" \
-                                  $round $clock $name $count $input [expr {$late - $input}] $short $target $buffers]
+                puts $report [format "round %d %-10s %-44s %5d registers, input %6.1f ps at FF, below it %6.1f ps, %6.1f ps short of %6.1f ps at SS, %6.1f ps at FF, %d buffers" \
+                                  $round $clock $name $count $input [expr {$fast_late - $input}] $short $slow_target \
+                                  [expr {$fast_target - $fast_late}] $buffers]
                 incr inserted $buffers
             }
         }
@@ -460,7 +508,7 @@ proc balance_taps {taps_by_clock tolerance report} {
             set gains [lsort -real $gains]
             set step [expr {max(8.0, [lindex $gains [expr {[llength $gains] / 2}]])}]
         }
-        puts $report [format "round %d: %d buffers added, %.1f ps a buffer" $round $inserted $step]
+        puts $report [format "round %d: %d buffers added, %.1f ps a buffer at SS" $round $inserted $step]
         incr added $inserted
         if {$inserted == 0} break
     }
@@ -468,7 +516,7 @@ proc balance_taps {taps_by_clock tolerance report} {
     # Sizes of each tap's last delay buffer, the tap itself where it has none
     estimate_parasitics -placement
     dict for {clock taps} $taps_by_clock {
-        set target [dict get $tap_targets $clock]
+        lassign [dict get $tap_targets $clock] slow_target fast_target
         foreach tap $taps {
             set input [node_input $tap]
             set driver [lindex [lmap iterm [[$input getNet] getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
@@ -476,23 +524,26 @@ proc balance_taps {taps_by_clock tolerance report} {
             # A clock gate has one size.
             if {[is_clock_gate $sized]} continue
             set sizes [expr {$sized eq $tap ? $::tap_sizes : $tap_delay_sizes}]
+            set sinks [net_sinks [[node_output $tap] getNet]]
             set best ""
             $sized setDoNotTouch 0
             foreach size $sizes {
                 $sized swapMaster [[ord::get_db] findMaster $size]
-                set entry [sink_lateness [net_sinks [[node_output $tap] getNet]] [clock_arrivals] \
-                               [$tap getName]/[[$input getMTerm] getName]]
+                set entry [sink_lateness $sinks [arrivals_below $sinks] [$tap getName]/[[$input getMTerm] getName]]
                 if {[llength $entry] == 0} break
-                set miss [expr {abs($target - [lindex $entry 0])}]
+                lassign $entry slow_late fast_late
+                set miss [expr {max(abs($fast_target - $fast_late) * $slow_target / $fast_target, abs($slow_target - $slow_late))}]
                 if {$best eq "" || $miss < $best_miss} {
                     set best $size
                     set best_miss $miss
+                    set best_misses [list [expr {$slow_target - $slow_late}] [expr {$fast_target - $fast_late}]]
                 }
             }
             if {$best ne ""} {
                 $sized swapMaster [[ord::get_db] findMaster $best]
                 $sized setDoNotTouch 1
-                puts $report [format "sized %-10s %-44s %-24s %6.1f ps from %6.1f ps" $clock [$sized getName] $best $best_miss $target]
+                puts $report [format "sized %-10s %-44s %-24s %6.1f ps short at SS, %6.1f ps at FF" $clock [$sized getName] \
+                                  $best {*}$best_misses]
             }
         }
     }

@@ -20,6 +20,7 @@ source [file join [file dirname [info script]] rules.tcl]
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+estimate_from_extraction_rules $rcx_rules
 
 # The first timing update prints the fast libraries' warnings on arcs that the
 # slow ones lack, which would otherwise land in the check below.
@@ -35,16 +36,26 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # The tree builder would put the SRAMs on a tree of their own, clocked well
-# apart from the registers. Their clock pins leave the net here and join the
-# register tree below.
+# apart from the registers. Each SRAM gets a clock buffer at its pin instead,
+# which hangs on an SRAM tap of its region below.
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
-    if {[[$clock_pin getNet] getName] ne "core_clk"} {
+    set clock_net [$clock_pin getNet]
+    if {[$clock_net getName] ne "core_clk"} {
         error "cts: [$inst getName] is not clocked by core_clk"
     }
     $clock_pin disconnect
+    set pin_box [$clock_pin getBBox]
+    set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] [$inst getName]_clock_buffer]
+    set sram_net    [odb::dbNet_create $block [$inst getName]_clock]
+    $sram_net setSigType CLOCK
+    [$sram_buffer findITerm Y] connect $sram_net
+    [$sram_buffer findITerm A] connect $clock_net
+    $clock_pin connect $sram_net
+    $sram_buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $sram_buffer setPlacementStatus PLACED
     lappend srams $inst
 }
 
@@ -77,7 +88,9 @@ foreach clock {core_clk walker_clk} {
         set inst [$sink getInst]
         lassign [inst_center_um $inst] x y
         set region [expr {$clock eq "walker_clk" ? "north_strip" : [region_of $regions $x $y]}]
-        if {[is_clock_gate $inst]} {
+        if {[string match *_clock_buffer [$inst getName]]} {
+            set class srams
+        } elseif {[is_clock_gate $inst]} {
             # A gate whose registers are mostly port registers of one kind
             # joins that kind's gate tap.
             set aim [mean_of [lmap name [registers_below $sink] { register_aim $name }]]
@@ -90,11 +103,28 @@ foreach clock {core_clk walker_clk} {
         dict lappend groups ${region}_$class $sink
     }
 
-    # Port classes too small for a tap of their own join the other registers.
+    # A port class too small for a tap of its own joins the nearest large
+    # group of its class, so that it keeps its aim, or the region's other
+    # registers where the clock has none.
     foreach group [dict keys $groups] {
-        if {![regexp {^([a-z]+_[a-z]+)_(capture|launch)$} $group -> region]} continue
+        if {![regexp {^([a-z]+_[a-z]+)_(capture|launch)$} $group -> region class]} continue
         if {[llength [dict get $groups $group]] >= $tap_min_sinks} continue
-        dict lappend groups ${region}_registers {*}[dict get $groups $group]
+        lassign [centroid [dict get $groups $group]] x y
+        set nearest ""
+        foreach other [dict keys $groups] {
+            if {$other eq $group || ![string match *_$class $other] || [string match *_gates_* $other]
+                || [llength [dict get $groups $other]] < $tap_min_sinks} continue
+            lassign [centroid [dict get $groups $other]] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            set nearest ${region}_registers
+        }
+        dict lappend groups $nearest {*}[dict get $groups $group]
         dict unset groups $group
     }
 
@@ -102,11 +132,12 @@ foreach clock {core_clk walker_clk} {
     # nearest large one, since a tap of a few registers at the end of a
     # padded branch drifts late once routed.
     set large [lmap group [dict keys $groups] {
-        if {[string match *_gates* $group] || [llength [dict get $groups $group]] < $tap_min_sinks} continue
+        if {[string match *_gates* $group] || [string match *_srams $group]
+            || [llength [dict get $groups $group]] < $tap_min_sinks} continue
         set group
     }]
     foreach group [dict keys $groups] {
-        if {[string match *_gates* $group] || $group in $large} continue
+        if {[string match *_gates* $group] || [string match *_srams $group] || $group in $large} continue
         lassign [centroid [dict get $groups $group]] x y
         set nearest ""
         foreach other $large {
@@ -162,94 +193,34 @@ puts "Clock taps: [llength $tap_nets]"
 # cells as fixed and may buffer the nets between them, which is where it
 # pads the register branches to the depth of the gated ones.
 foreach inst [$block getInsts] {
-    if {[regexp {^(core_clk|walker_clk)_(root|spine|tap)} [$inst getName]]} {
+    if {[regexp {^(core_clk|walker_clk)_(root|spine|tap)} [$inst getName]] || [string match *_clock_buffer [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none -no_inverters -no_gate_clones
+
+# The nets below the capture and launch register taps are built again to a
+# tighter skew, because their spread counts against the port register bound
+# where the other registers' does not. The gated port taps keep the first
+# build, which balances their gates' subtrees against each other.
+set port_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(core_clk|walker_clk)_tap_[a-z]+_[a-z]+_(capture|launch)$} [$inst getName]]} continue
+    lappend port_nets [[buffer_output $inst] getName]
+}
+clock_tree_synthesis -clk_nets $port_nets -buf_list $clock_buffers -max_skew $port_tap_skew -apply_ndr none \
+    -no_inverters -no_gate_clones
+puts "Clock ports: [llength $port_nets] port register nets built to $port_tap_skew ps"
 detailed_placement
 
 set balance_report [open $stage_dir/tap_balance.rpt w]
 set tap_targets {}
 puts "Tap balance: [balance_taps $taps_by_clock $tap_tolerance $balance_report] delay buffers"
+close $balance_report
 
 # ------------------------------------------------------------------------------
-# SRAM clocks
+# SRAM clock leads
 # ------------------------------------------------------------------------------
-
-# Buffers of the ungated core_clk tree that clock registers
-set leaves {}
-set pending [list [$block findNet core_clk]]
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        foreach load [$output getITerms] {
-            set sink [$load getInst]
-            if {[$sink findITerm CLK] ne "NULL" && ![string match ICG* [[$sink getMaster] getName]]} {
-                lappend leaves $inst
-                break
-            }
-        }
-        lappend pending $output
-    }
-}
-puts "SRAM clocks: [llength $leaves] leaf buffers in the ungated core_clk tree"
-
-# Each SRAM gets a clock buffer at its pin, fed from the input net of the
-# leaf buffer nearest to the pin, or of one of the buffers above that. Every
-# level is measured with all SRAMs on it, and each SRAM then keeps the level
-# that brings its clock nearest to the wanted lead over the registers that
-# feed it.
-set sram_report [open $stage_dir/sram_clock.rpt w]
-foreach inst $srams {
-    set name    [$inst getName]
-    dict set sram_sampled $name [sram_feeding_clocks $name]
-
-    set pin_box [[$inst findITerm clk] getBBox]
-    set x [$pin_box xCenter]
-    set y [$pin_box yCenter]
-    set nearest ""
-    foreach leaf $leaves {
-        set box [$leaf getBBox]
-        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
-        }
-    }
-    set ladder {}
-    set buffer $nearest
-    # A delay buffer's net is passed over, since a delay buffer is too weak
-    # for an SRAM buffer beside its load.
-    while {[llength $ladder] < $sram_levels && $buffer ne ""} {
-        set net [[$buffer findITerm A] getNet]
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            set driver [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-                set buffer $driver
-            }
-        }
-        if {$buffer eq "" || ![string match *_delay* [$buffer getName]]} {
-            lappend ladder $net
-        }
-    }
-    dict set sram_ladder $name $ladder
-
-    set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_clock_buffer]
-    set sram_net    [odb::dbNet_create $block ${name}_clock]
-    $sram_net setSigType CLOCK
-    [$sram_buffer findITerm Y] connect $sram_net
-    [$inst findITerm clk] connect $sram_net
-    $sram_buffer setLocation $x $y
-    $sram_buffer setPlacementStatus PLACED
-}
 
 # Mean clock arrival of the registers that feed an SRAM, less that of the SRAM
 proc sram_lead {name scene} {
@@ -257,53 +228,18 @@ proc sram_lead {name scene} {
     expr {[feeding_arrival [dict get $sram_sampled $name] $scene] - [clock_arrival [get_pins $name/clk] $scene]}
 }
 
-# The SRAM's buffer onto a level of its ladder, the top one where it is short
-proc hang_sram {name level} {
-    global block sram_ladder
-    set ladder [dict get $sram_ladder $name]
-    set net    [lindex $ladder [expr {min($level, [llength $ladder] - 1)}]]
-    set input  [[$block findInst ${name}_clock_buffer] findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    $input connect $net
-    return $net
-}
-
-for {set level 0} {$level < $sram_levels} {incr level} {
-    foreach inst $srams {
-        hang_sram [$inst getName] $level
-    }
-    estimate_parasitics -placement
-    foreach inst $srams {
-        set name [$inst getName]
-        dict set sram_leads $name $level [sram_lead $name func_slow]
-    }
-}
+set sram_report [open $stage_dir/sram_clock.rpt w]
 foreach inst $srams {
-    set name [$inst getName]
-    set best ""
-    dict for {level lead} [dict get $sram_leads $name] {
-        if {$best eq "" || abs($lead - $sram_early) < abs($best_lead - $sram_early)} {
-            set best $level
-            set best_lead $lead
-        }
-    }
-    dict set sram_source $name [list [hang_sram $name $best] $best]
-}
-estimate_parasitics -placement
-foreach inst $srams {
-    set name [$inst getName]
-    puts [format "SRAM clocks: %-28s level %d, early by %5.1f ps, %s on each level" $name \
-              [lindex [dict get $sram_source $name] 1] [sram_lead $name func_slow] \
-              [lmap lead [dict values [dict get $sram_leads $name]] { format %.1f $lead }]]
+    dict set sram_sampled [$inst getName] [sram_feeding_clocks [$inst getName]]
 }
 
-# The SRAM buffers load the nets they hang on. The cells that the stage put
-# in by hand are then kept from the repairs that follow.
+# ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
 
-puts "Tap balance after the SRAM clocks: [balance_taps $taps_by_clock $tap_tolerance $balance_report] delay buffers"
-close $balance_report
+# The chains keep their flops and are ordered by leaf net, latest leaf first,
+# so that a shift path between leaves is launched later than it is captured.
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree
@@ -319,8 +255,7 @@ estimate_parasitics -placement
 foreach scene {func_slow func_fast} {
     foreach inst $srams {
         set name [$inst getName]
-        puts $sram_report [format "%-10s %-28s from %-28s early by %5.1f ps" $scene $name \
-                               [[lindex [dict get $sram_source $name] 0] getName] [sram_lead $name $scene]]
+        puts $sram_report [format "%-10s %-28s early by %5.1f ps" $scene $name [sram_lead $name $scene]]
     }
 }
 close $sram_report
@@ -339,7 +274,9 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $cts_hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
+set_dont_use $hold_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 puts "Hold repair: $hold_buffers cells added"
 

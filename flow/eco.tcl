@@ -102,6 +102,9 @@ foreach inst [$block getInsts] {
     set feeding [sram_feeding_clocks $name]
     set slow_registers [feeding_arrival $feeding func_slow late]
     set fast_registers [feeding_arrival $feeding func_fast late]
+    # The tree stage holds the SRAM clock buffers from repair, and lets
+    # them go for the size trials alone.
+    $buffer setDoNotTouch 0
     set original [$buffer getMaster]
     set leads {}
     foreach size [lsort -unique [concat [$original getName] $sram_clock_sizes]] {
@@ -111,6 +114,7 @@ foreach inst [$block getInsts] {
         dict set leads $size [list $slow $fast [sram_lead_score $slow $fast $sram_fast_floor]]
     }
     $buffer swapMaster $original
+    $buffer setDoNotTouch 1
 
     set best [$original getName]
     if {[lindex [dict get $leads $best] 2] >= 1000} {
@@ -153,13 +157,17 @@ if {$misses == 0} {
     global_route -start_incremental
     foreach swap $sram_swaps {
         lassign $swap buffer size
+        $buffer setDoNotTouch 0
         $buffer swapMaster [[ord::get_db] findMaster $size]
+        $buffer setDoNotTouch 1
     }
     free_scan_controls
     repair_design
     hold_scan_controls
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-    repair_timing -hold -hold_margin $eco_hold_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+    set_dont_use $hold_cells
 
     # Only new and resized cells move.
     set locked {}

@@ -60,7 +60,7 @@ pins_from      = $(FLOW_DIR)/rules/rules.odb $(RULE_SCRIPTS)
 scan_from      = $(FLOW_DIR)/pins/pins.odb
 place_from     = $(FLOW_DIR)/scan/scan.odb $(RULE_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON)
 stitch_from    = $(FLOW_DIR)/place/place.odb $(RULE_SCRIPTS)
-cts_from       = $(FLOW_DIR)/stitch/stitch.odb flow/clock_tree.tcl $(TIMED_INPUTS)
+cts_from       = $(FLOW_DIR)/stitch/stitch.odb flow/clock_tree.tcl flow/scan_order.tcl $(TIMED_INPUTS)
 route_from     = $(FLOW_DIR)/cts/cts.odb $(TIMED_INPUTS)
 eco_from       = $(FLOW_DIR)/route/route.odb $(TIMED_INPUTS)
 eco2_from      = $(FLOW_DIR)/eco/eco.odb flow/eco.tcl $(TIMED_INPUTS)
@@ -261,7 +261,7 @@ CHECKS_FILE     = scripts/checks.mk
 # bound the SRAM clock lead are timed on the place stage's DEF, ahead of the
 # clock tree and hold repair.
 SIGNOFF_SPEF    = build/signoff/$(DESIGN_TOP)/parasitics/TT.spef
-CHECK_SETTINGS  = CHECK_STAGE=final CHECK_CHAINS=$(FLOW_DIR)/stitch/chains.txt \
+CHECK_SETTINGS  = CHECK_STAGE=final CHECK_CHAINS=$(FLOW_DIR)/cts/chains.txt \
                   CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_PLACED_DB=$(FLOW_DIR)/place/place.def
 
 # Every level is rebuilt as needed, then sign-off and the project's own checks

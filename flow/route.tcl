@@ -40,7 +40,9 @@ repair_design
 hold_scan_controls
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $route_hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+set_dont_use $hold_cells
 puts "Hold repair at global route: [expr {[llength [$block getInsts]] - $before_hold}] cells added"
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt

@@ -29,6 +29,9 @@ set site_name     asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*
                    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# Delay cells, let in for hold repair alone: one HB4xp67 gives about the
+# delay of three BUFx2 at FF in the area of one BUFx4.
+set hold_cells    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -154,6 +157,7 @@ set scan_buffer        BUFx2_ASAP7_75t_R
 set clock_buffers      {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_max_skew     30           ;# ps of the 80 allowed, the rest left to routing
+set port_tap_skew      10           ;# ps, the builder's skew below the capture and launch taps
 set sram_early         53           ;# ps at SS, the tree's aim for the SRAM clock lead
 set sram_sample        40           ;# feeding registers timed per SRAM
 set west_port_strip    30.0         ;# um of the west edge that makes the west port region
@@ -167,11 +171,10 @@ set tap_delay_sizes    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 set tap_sizes          {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set tap_min_sinks      8            ;# registers that make a tap of their own
 set tap_tolerance      8            ;# ps a tap may lie before the latest, placement estimates at SS
-set port_register_aim  10           ;# ps before the mean for capture, after it for launch registers
+set port_register_aim  15           ;# ps before the mean for capture, after it for launch registers
 set cts_setup_margin   10           ;# ps kept for the routed wires
 set cts_hold_margin    5
 set sram_clock_buffer  BUFx8_ASAP7_75t_SL
-set sram_levels        4            ;# tree levels tried above the leaf buffer
 set clock_pair_distance 3.0         ;# um, a buffer's one buffer load put against it
 set clock_pair_rows     2            ;# rows searched each way for a gate and its buffer
 set clock_pair_reach    6.0          ;# um searched along each row
