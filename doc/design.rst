@@ -537,7 +537,9 @@ tree is built. The stitch gives each of the fifteen core_clk chains the flops
 of one region of the core, five columns of three, and chain 15 the walker_clk
 flops followed by the core_clk flops nearest to them. It fixes each chain's
 members, its length and its one passage between clock domains, which goes
-through a lockup latch. The tree stage then orders the flops of each chain
+through a lockup latch, clocked by the walker_clk flop before it and open
+while walker_clk is low, so that the first core_clk flop takes the value of
+the cycle before. The tree stage then orders the flops of each chain
 within each clock domain, before any timing repair, as follows.
 
 - Flops that hang on the same leaf net of the tree (the net at their clock
@@ -857,27 +859,31 @@ Part                Structure
 ==================  ==========================================================
 root                one BUFx24 in the first row, its input straight above the
                     clock pin (section 9.2)
-spines              one for each region, all of one clock with the same
-                    number of BUFx16f stages and the same length, that of
-                    the farthest region (section 9.3), the last stage at the
-                    centroid of the region's sinks
+spines              one for each region: one BUFx16f for every 80 um of the
+                    way but the first, evenly along it, north or south
+                    first, the last at the centroid of the region's sinks
 taps                BUFx16f cells, placed at the centroid of their sinks, on
                     the end of their region's spine: one for the registers
                     of each region and one for its clock gates, so that no
                     register hangs on a net that feeds a gate; one for the
                     input capture registers and one for the output launch
                     registers of a region that has eight or more of them
-                    outside clock gates; and one for the gates of a region
-                    whose registers are mostly capture or mostly launch
-                    registers. A register group of fewer than eight joins
-                    the nearest larger one.
-tree builder        every clock net below the taps, with BUFx8 and BUFx12f
-                    only, held to a skew of 30 ps and to the slew and fanout
-                    limits of the cells' Liberty views
-clock gates         a copy of a gate for every part of its registers that
-                    spans more than 60 um or holds more than 128 registers
-SRAM clocks         one BUFx8 at each SRAM's clock pin, hung on the register
-                    tree (section 9.1)
+                    outside clock gates; one for the gates of a region
+                    that clock capture registers and one for those that
+                    clock launch registers; and one for the SRAMs of a
+                    region. A register group of fewer than eight joins the
+                    nearest larger one.
+tree builder        every clock net around the held root, spines and taps,
+                    with BUFx8 and BUFx12f only, held to a skew of 30 ps
+                    (10 ps below the capture and launch register taps) and
+                    to the slew and fanout limits of the cells' Liberty
+                    views
+clock gates         a copy of a gate for each aim of its registers (input
+                    capture, output launch, the rest), and for every part
+                    of those that spans more than 60 um or holds more than
+                    128 registers
+SRAM clocks         one BUFx8 at each SRAM's clock pin, on its region's
+                    SRAM tap (section 9.1)
 ==================  ==========================================================
 
 The regions follow the floorplan of section 7.1, and a sink belongs to the
@@ -904,19 +910,16 @@ central south  the rest of the core
 The spines and taps are the only clock cells whose place the stage chooses.
 They are placed first and held, and the tree builder then builds every
 clock net around them, below the gates too. It balances each net's sinks
-with the delay of the branches below them, and so it also buffers the root
-and spine nets to pad the register taps to the depth of the gated branches
-(a gate, its copy and the builder's subtree below it, 135 to 170 ps at SS).
-Those buffers differ from region to region, so the stage takes them out
-again once the builder is done, and every region reaches its taps through
-the root, its spine and nothing else. The builder's list leaves out BUFx4,
+with the delay of the branches below them, so that it pads the nets above
+the register taps, root and spine nets included, to the depth of the gated
+branches (a gate, its copy and the builder's subtree below it, 135 to
+170 ps at SS). The builder's list leaves out BUFx4,
 because a BUFx4 padding a spine net drove 48.9 fF at a 144 ps slew and its
 branch came out of routing up to 68 ps after the mean arrival (run 42).
 
 The tap balance then pads the taps with delay buffers, as section 9.3
-gives. The balance runs again after the SRAM clock buffers are hung,
-because they load the nets they hang on. No other step changes the tree,
-and timing repair leaves the stage's own cells alone.
+gives. No other step changes the tree, and timing repair leaves the stage's
+own cells alone.
 
 A clock gate is copied where its registers spread, because a gate that
 clocks 512 registers across the bank array needs a subtree of about 150 ps
@@ -1001,9 +1004,12 @@ Bank 5's high macro (u_reasm.u_bank5_hi.u_ram) has a d_min of 91.0 ps at FF,
 so its least lead is 0.
 
 A lead made of cell delays shrinks with the corner, by about a quarter at TT
-and by nearly half at FF. The tree aims at 53 ps at SS, which gives about
-30 ps at FF, and the tree stage chooses each SRAM's level for that aim on
-placement estimates. Each ECO round then times every SRAM on the extracted
+and by nearly half at FF. The SRAM clock buffers of each region hang on an
+SRAM tap of their own on the region's spine, which the tap balance times as
+a tap aimed 53 ps early (section 9.3), so that an SRAM loads no register
+tap's subtree. In release 1.2 the buffers hung on levels of the register
+tree, spine nets included, and the tap whose net they loaded came out of
+routing 31 ps after the mean (run 46). Each ECO round then times every SRAM on the extracted
 wires at SS and FF, and an SRAM whose lead lies outside 14 ps at FF or 200 ps
 at SS gets the size of clock buffer that brings it nearest. The 200 ps keeps
 40 ps inside the upper bound, and the 14 ps lies 8 ps or more above every
@@ -1056,31 +1062,47 @@ the balance added in its place. On run 46's routed block the far taps moved
 earlier, and the one channel B capture tap that the SRAM buffers had loaded
 lay 31 ps after the mean at SS (Runs: Release 1.3, section 2).
 
-Three rules hold the balance at every corner.
+Two ways of making the branches alike were built and dropped, because each
+broke the 350 ps ceiling on the insertion delay at SS.
 
-- The branches are made alike. Every spine of a clock has the farthest
-  region's length L and n = ceil(L / 80 um) stages, so each stage drives
-  about L / n of wire and one BUFx16f at every region. A nearer region's
-  spine takes a detour along its shorter leg: the path first runs the
-  detour's half out, then the longer leg, then the detour back and the
-  shorter leg, and the stages stand evenly along it. Between two
-  consecutive stages the path never turns back, so the routed wire between
-  them equals its length on the path. The builder's buffers on the root and
-  spine nets are taken out (section 9), and the padding in front of a tap
-  is of the same SLVT buffers as the rest of the tree.
+- Spines of one length for every region, each as long as the farthest with
+  a detour (runs 50 to 56), held the balance across corners, with every
+  tap's offset scaling by 0.6 to 0.7 from SS to FF, but put the deep gated
+  branches of the near regions behind 320 um of spine: 355 to 412 ps.
+- Spines cut into shorter stages the farther they run, so that every spine
+  carries about the same wire delay, with the builder's buffers taken off
+  the root and spine nets (runs 57, 58 and 60): 357 to 358 ps.
+
+The tree therefore keeps release 1.2's spines and the builder's padding on
+the root and spine nets, and the balance rests on the following rules.
+
 - The balance is timed on estimates made from the kit's extraction rules,
   which foretell the extracted wire where the router will lay it. On
   run 46's final placement these put every tap within 9 ps of its
   extracted arrival at SS, against up to 18.5 ps for estimates from the
   platform's wire values.
-- The balance is timed at FF and at SS together. A tap's lateness at a
+- The balance is timed at SS and at FF together. A tap's lateness at a
   corner is the mean clock arrival of its registers less its aim, the aim
-  being 10 ps early for input capture registers, 10 ps late for output
-  launch registers and 0 for the rest. Delay buffers go in front of each
-  tap that lies more than 8 ps before the latest at FF, as many as fit in
-  the shortfall, because hold binds at FF. The last buffer of each tap, or
-  the tap itself where it has none, is then sized to the size whose worse
-  miss of the two corners is least.
+  being 15 ps early for input capture registers, 15 ps late for output
+  launch registers, 53 ps early for the SRAMs of an SRAM tap and 0 for the
+  rest. Delay buffers go in front of each tap that lies more than 8 ps
+  before the latest at SS, the nearest count to the shortfall, and an SRAM
+  tap sets no target. The last buffer of each tap, or the tap itself where
+  it has none, is then sized to the size whose worse miss of the two
+  corners is least, the FF miss scaled to SS by the ratio of the targets.
+- A gate is copied for each aim of its registers, so that every capture
+  and launch register below a gate hangs on a gate tap of its own aim, in
+  the region where the copy stands, and a group of fewer than eight
+  capture or launch registers joins the nearest large group of its aim.
+  The nets below the capture and launch register taps are built again to
+  a skew of 10 ps.
+
+The far regions' branches still carry more wire than the near ones', so
+their taps drift later against the mean from SS to FF, and part of the input
+capture registers of the west and east edges, aimed 15 ps early at SS, come
+out after the mean at FF. No register lies more than 40 ps from the mean at
+any corner, which closes the distance bound, but the side of the mean is
+not held at every corner (Runs: Release 1.3, section 3).
 
 The register that the port budgets count from is the one nearest the mean
 arrival at every corner (midway between early and late arrival). On run 46
@@ -1097,7 +1119,10 @@ wire, so an input capture register at the mean needs about three BUFx2 of
 hold padding, and one 10 ps early needs about two. A larger aim would trade
 these for hold padding on the paths that the capture registers launch, such
 as the reassembly input register into the buffer entries, which had 15 ps
-of hold slack at FF on run 46.
+of hold slack at FF on run 46. On the final tree an aim of 10 ps left 533
+capture registers after the mean at FF (run 61), and one of 20 ps left 19
+but brought the insertion delay to 347.5 ps at SS, 2.5 ps inside the
+ceiling (run 62), so the aim is 15 ps (run 63).
 
 10. Timing Budgets
 ==================
@@ -1164,7 +1189,8 @@ pair of registers on the same clock.
 
 Hold is repaired three times: in the tree stage on estimates, at global
 route, and in the ECO rounds on the extracted wires, with margins of 5 ps,
-2 ps and 2 ps. Each repair pads only the ends that miss its margin and keeps
+2 ps and 2 ps. Every repair times both modes at SS and FF with the
+constraints that sign-off reads, derates and uncertainty included. Each repair pads only the ends that miss its margin and keeps
 nothing in hand beyond it, because each later repair sees better wires than
 the one before and mends what those wires take away. In release 1.2 the
 repairs also padded ends that met their margin narrowly: at global route

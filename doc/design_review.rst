@@ -384,3 +384,97 @@ the reason for none, and the run that covers it.
        the latest tap's mean less its aim, and the trunk stage takes its
        net list by query.
      - Design Specification, section 9
+
+Balance at Every Corner and Scan Order
+--------------------------------------
+
+The Breccia-IBR Design Specification's sections 5.6, 9, 9.3 and 10.4 for
+release 1.3 were read before the tree and scan stages were changed, against
+the requirements and the plan alone, by working the FF corner after routing,
+a gate copied across regions and a chain crossing two taps in shift. The
+findings are given in the following table, each with the fix that the flow
+took or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 35 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - high
+     - The balance times only each tap's mean. With an 8 ps balance window,
+       about 9 ps of estimate error and a tap spread of 30 ps, a fabric
+       capture register aimed 10 ps early can lie 22 ps after the mean at
+       FF, and a launch register 42 ps after it at SS. TT is not timed and
+       no step after the tree stage can mend a routed miss.
+     - The registers below the capture and launch taps and their gates are
+       built again to a skew of 10 ps, a gate is copied for each aim of its
+       registers, and a small group of port registers joins the nearest
+       large group of its own aim. The skew script checks every port
+       register's side of the mean, not only its distance, at SS, TT and FF
+       on the routed layout. A routed repair of the tree was not built.
+     - skew script, port registers and their sides, runs 61 to 63 and 65
+   * - S2
+     - medium
+     - SRAM clock buffers hung inside a tap's subtree after the builder load
+       part of the tap, which the balance cannot move alone. In run 46 the
+       loaded channel B capture tap lay 31 ps after the mean at SS.
+     - Each region's SRAMs hang on an SRAM tap of their own on the region's
+       spine, placed with the other taps before the builder, and the
+       balance times it as a tap aimed 53 ps early that sets no target.
+     - skew script, SRAM leads, runs 61 to 63 and 65
+   * - S3
+     - high
+     - One gate tap per region and aim leaves gated capture and launch
+       registers of the west and east regions on taps aimed the wrong way,
+       and a gate copy standing in the next region joins that region's tap
+       of aim 0, up to 32 ps after the mean.
+     - A gate is copied for each aim of its registers (capture, launch, the
+       rest), so every copy is of one aim and joins the gate tap of that aim
+       in the region where it stands.
+     - skew script, port register sides, runs 61 to 63 and 65
+   * - S4
+     - medium
+     - Leaf groups ordered at FF on estimates interleave taps and regions,
+       a link between regions carries about 19 ps of derate at FF, and the
+       order can flip at SS or after routing. The lockup latch's clock and
+       phase are not given.
+     - The order rule stands: it cut the crossings between leaves from
+       5,639 to 891 and the scan-input hold buffers from 2,004 to a few
+       dozen, and hold repair times shift mode for the links that still
+       miss. The Design Specification, section 5.6, now gives the latch's
+       clock (the walker_clk flop before it) and phase (open while
+       walker_clk is low).
+     - hold buffer classes and scan shift simulation, runs 52 and 65
+   * - S5
+     - medium
+     - An equal-length spine whose detour turns back against its shorter
+       leg lays less wire than its length (central south 250 um of 320).
+     - The tree stage ran the shorter leg with the half out past the
+       region, so no spine turned back (laid length equal to the path in
+       runs 50 to 56). Equal-length spines were then dropped for S6.
+     - clock tap reports of runs 50 to 56
+   * - S6
+     - high
+     - Every spine as long as the farthest puts the near regions' deep
+       gated branches behind 320 um of spine, and the insertion delay comes
+       to about 360 ps at SS against 350.
+     - Confirmed: 355 to 412 ps at SS in runs 50 to 56. The spines went
+       back to their own lengths, with shorter stages on the far spines so
+       that their wire delay stays near that of the near ones.
+     - skew script, insertion delay, runs 50 to 56, 63 and 65
+   * - S7
+     - medium
+     - Hold repair that keeps nothing beyond its margin rests on ECO rounds
+       whose last one is not required to add nothing, and the text does not
+       say which corners, modes and derates the repairs time.
+     - Every repair reads the sign-off constraints of both modes at SS and
+       FF, derates and uncertainty included (Design Specification, section
+       10.4). The second ECO round repairs what the first leaves on its own
+       extracted wires, and sign-off's hold check on the final layout
+       decides.
+     - sign-off slack check, run 65
