@@ -1255,8 +1255,10 @@ The project's own scripts measure the rest:
   control output is unknown after reset
 - the floorplan check of the placed design (utilization, keep-out, pin sides,
   macro orientation, chains and routing layers), run in CI
-- the skew script (insertion delay, register skew, port registers and the
-  SRAM clock lead of each macro against its own bounds at every corner)
+- the skew script (insertion delay, register skew, port registers and
+  their side of the mean, and the SRAM clock lead of each macro against its
+  own bounds at every corner) and the reference check (the register nearest
+  the mean arrival at every corner lies within 10 ps of it)
 - the SLVT share
 - the three manufacturability counts on the routed database
 - the hold buffer count of the first clock tree run

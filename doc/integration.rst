@@ -152,21 +152,21 @@ edge beside the wlk\_ pins. The two clocks are asynchronous, and the block
 needs no phase relation between them. Each tree is held within the insertion
 delay limit of the Breccia-IBR Design Specification, section 9, at every
 corner. The top balances the port's neighbours against the insertion delay
-measured on the block, which is given for run 46, the layout of release 1.2,
+measured on the block, which is given for run 65, the layout of release 1.3,
 in the following table.
 
 ==========  ======  ==============  ==============  =============
 Clock       Corner  Mean insertion  Max insertion   Register skew
 ==========  ======  ==============  ==============  =============
-core_clk    SS      294.0           334.2           62.7
-core_clk    TT      232.4           266.5           47.5
-core_clk    FF      200.7           230.9           44.2
-walker_clk  SS      174.1           184.6           20.3
-walker_clk  TT      134.4           141.3           14.2
-walker_clk  FF      114.3           118.8           12.4
+core_clk    SS      308.7           334.8           46.7
+core_clk    TT      243.3           261.6           38.8
+core_clk    FF      209.4           226.5           37.7
+walker_clk  SS      189.6           209.6           31.0
+walker_clk  TT      147.4           161.6           23.2
+walker_clk  FF      125.8           136.3           19.5
 ==========  ======  ==============  ==============  =============
 
-All figures are in ps and come from the skew script of run 46 on the
+All figures are in ps and come from the skew script of run 65 on the
 parasitics that the sign-off command extracted from the final layout, read
 with each corner's libraries. The mean and the maximum are taken over the
 registers. The SRAM clock pins are left out, because they are clocked ahead
@@ -184,8 +184,9 @@ from the clock edge at the block's register nearest its mean clock arrival,
 so the budgets hold as given when the top clocks the neighbour's registers at
 that arrival. Sign-off takes this mean over the registers' clock pins, midway
 between early and late arrival, and it differs from the skew script's mean
-of section 6.1. In run 46 it was 273.0 ps at SS, 216.2 ps at TT and 187.0 ps
-at FF for core_clk, and 160.7, 124.4 and 106.0 ps for walker_clk (sign-off).
+of section 6.1. In run 65 it was 286.9 ps at SS, 226.5 ps at TT and 195.2 ps
+at FF for core_clk, and 175.2, 136.5 and 116.7 ps for walker_clk (the skew
+script's midway arrivals on sign-off's parasitics).
 
 ===================================  ==========  =====  ===========  ============
 Interface                            Clock       Mode   Input delay  Output delay
@@ -207,8 +208,8 @@ BUFx4_ASAP7_75t_R and every output as loaded with 3 fF. The time that these
 budgets leave inside the block is derived in the Breccia-IBR Design
 Specification, section 10.1.
 
-In run 46 every port met its budget in both modes at SS, TT and FF
-(sign-off), and the worst hold slack of the block was +7.6 ps at FF. An
+In run 65 every port met its budget in both modes at SS, TT and FF
+(sign-off), and the worst hold slack of the block was +2.3 ps at FF. An
 input must not change before the clock edge at the block's mean arrival.
 
 core_rst_n and walker_rst_n are asynchronous and need no timing against
@@ -238,21 +239,22 @@ Every flop's QN drives the scan input of the next flop, so the shifted value
 is inverted at every flop. scan_out[i] is the last flop's QN through a
 buffer, and carries scan_in[i] inverted once for each flop of chain i. The
 flops of the four reset synchronizers are not on the chains, and no chain
-ends on a synchronizer's first stage. The layout writes the order of every
-chain into its chain list, from which the test patterns are made.
+ends on a synchronizer's first stage. The clock tree stage orders each
+chain by the leaf nets of the tree, latest first, and writes the order of
+every chain into its chain list, from which the test patterns are made.
 
 The tester must hold both reset pins high while the chains shift. Sign-off
 times the func and shift modes only, and no capture mode is constrained.
 
-The scan figures of run 46 are given in the following table.
+The scan figures of run 65 are given in the following table.
 
 =============================  ===========================================
-Figure                         Run 46
+Figure                         Run 65
 =============================  ===========================================
 scan flops                     10,234, of which 560 on walker_clk
 chain length                   640 flops (chains 0 to 9), 639 flops
                                (chains 10 to 15)
-shift setup at SS              +686.0 ps (sign-off)
+shift setup at SS              +694.2 ps (sign-off)
 shift simulation               16 of 16 chains shift (scan shift check)
 =============================  ===========================================
 

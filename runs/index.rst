@@ -65,6 +65,25 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 45    2026-12-21  detailed route  +50.8        0          +9.5      11           0           --               release_1_2.rst
 46    2026-12-22  sign-off        +64.3        --         +7.6      8            0           8,424            release_1_2.rst
 47    2026-12-22  sign-off        +64.3        --         +7.6      --           0           8,424            release_1_2.rst
+48    2026-12-22  detailed route  +42.6        0          +9.4      8            0           --               release_1_3.rst
+49    2026-12-22  hold causes     --           --         --        --           --          --               release_1_3.rst
+50    2026-12-22  detailed route  +59.1        0          +1.0      14           0           --               release_1_3.rst
+51    2026-12-22  detailed route  +60.1        0          +2.2      11           0           --               release_1_3.rst
+52    2026-12-22  detailed route  +40.5        0          +2.2      10           0           --               release_1_3.rst
+53    2026-12-22  detailed route  +24.7        0          +2.6      9            0           --               release_1_3.rst
+54    2026-12-22  detailed route  +65.7        0          +2.0      8            0           --               release_1_3.rst
+55    2026-12-22  detailed route  +43.9        0          -0.2      9            0           --               release_1_3.rst
+56    2026-12-22  detailed route  +53.6        0          +2.4      11           0           --               release_1_3.rst
+57    2026-12-22  detailed route  +58.3        0          +3.1      12           0           --               release_1_3.rst
+58    2026-12-22  detailed route  +56.5        0          +3.5      7            0           --               release_1_3.rst
+59    2026-12-22  detailed route  +58.5        0          +3.7      11           0           --               release_1_3.rst
+60    2026-12-22  detailed route  +61.9        0          +3.4      10           0           --               release_1_3.rst
+61    2026-12-22  detailed route  +66.8        0          +2.6      13           0           --               release_1_3.rst
+62    2026-12-22  detailed route  +48.7        0          +2.5      11           0           --               release_1_3.rst
+63    2026-12-22  detailed route  +49.0        0          +2.5      10           0           --               release_1_3.rst
+64    2026-12-22  detailed route  +45.3        0          +3.9      70           0           --               release_1_3.rst
+65    2026-12-22  sign-off        +57.0        --         +2.3      10           0           8,027            release_1_3.rst
+66    2026-12-22  sign-off        +57.0        --         +2.3      --           0           8,027            release_1_3.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -119,7 +138,16 @@ sign-off command's figures and the flow's global-route overflow before
 repair; its layout is run 44's. Run 47 is the release run on run 46's build
 at commit 9822147.
 
-runs/signoff.csv holds the main figures of run 46. It is written by the
+Run 48 is ``make final`` on a clone of release 1.2's commit 9822147, with
+run 46's flow figures and final DEF. Run 49 is the hold buffer analysis of
+run 46's layout on sign-off's parasitics. Runs 50 to 63 are the tree stage
+and the stages after it on run 46's stitched database, and run 64 on release
+1.1's, with the flow's own timing after the trunk stage. Run 65 is make
+signoff on a clean checkout inside the project folder at commit de3b6c3,
+with the sign-off command's figures and the flow's global-route overflow
+before repair, and run 66 the release run on run 65's build.
+
+runs/signoff.csv holds the main figures of run 65. It is written by the
 sign-off command's --record option, and its record check compares later
 runs with it.
 
