@@ -1270,3 +1270,102 @@ been run on the RTL and on the synthesized and placed netlists, and passes.
 The first synthesis and placement counts are given in section 6. Measured
 figures in this document name the run that gave them, and the others are
 plan figures or estimates.
+
+12. ECO 1: Completer ID Register
+================================
+
+ECO 1 adds the completer_id register (Breccia-IBR Interface Specification,
+sections 5, 7.3 and 10) to the routed database of release 1.3 after RTL
+freeze. The frozen design's RTL, testbench, constraints and layout stages
+stay as they are, so that make still rebuilds release 1.3's database, and
+the change is a patch in eco/ that make applies to a copy under build/.
+
+12.1 Logic
+----------
+
+The intake holds completer_id in sixteen registers beside mps, rcb and
+fault_report, on the same clock gate, which is enabled by a configuration
+packet leaving the head of the header queue. They load DW1[31:16] of the
+head entry and are cleared by core reset through the gate's force input, as
+the other configuration registers are. A new sixteen-bit connection takes
+completer_id from the intake to the completion aligner, where it fills
+DW1[31:16] of the header that the output header register loads with each sop
+beat. The output header register keeps its clock gate, so a waiting sop beat
+holds its header until it leaves.
+
+The sixteen output header registers of DW1[31:16] exist in release 1.3 with
+a constant input. The ECO gives them a new input and adds the sixteen
+completer_id registers with their input logic. No other register changes,
+and no port, pin, throughput or latency changes.
+
+12.2 Netlist Change
+-------------------
+
+The patched copy is synthesized with release 1.3's synthesis script and
+settings. The ECO stage compares the fan-in of every register of that
+netlist with the fan-in of the same register in the database, by name, and
+takes the registers whose inputs differ or that are new. For each of them it
+copies the fan-in cone from the patched netlist into the database, down to
+the registers, ports and clock gates where the cone meets the frozen design,
+and connects it there to the database's own nets. A new register becomes
+the scan flop that the scan stage uses for every register. A cell that the
+change leaves without a load is removed, and the removed cells are listed.
+
+12.3 Placement, Routing and Repair
+----------------------------------
+
+Release 1.3 carries no spare cells, so the ECO adds cells on all layers.
+Every cell of the database is locked where it stands. The fill cells are
+taken out, each new cell is put at the centre of the pins that it connects,
+and detailed placement legalizes the new cells alone onto free sites. The
+fill goes back into the sites left free. Global routing and detailed routing
+then run incrementally, so that only the new and changed nets get wires,
+and the stage extracts parasitics with the flow's rules and repairs hold and
+setup on the paths through the new cells only. It saves its database as a
+stage of its own, and the views, the picture and sign-off read it.
+
+12.4 Scan and Clock
+-------------------
+
+Each of the sixteen chains takes one new flop, so the chains stay within one
+flop of each other. A new flop joins the chain whose flop lies nearest it,
+each chain once, and enters that chain after the flop of the same chain that
+is clocked latest among those earlier than the configuration gate's leaf,
+which keeps every shift path launched no earlier than it is captured, as the
+tree stage orders them (section 5.6). The chain list that the scan shift
+simulation reads is written again by the ECO stage.
+
+The new registers hang on the configuration gate's leaf net, which drove
+four registers in release 1.3 and drives twenty after the ECO. The tree's
+cells stay in place and unchanged, and the new sinks are the only change to
+it, which the frozen comparison lists with its reason.
+
+12.5 Timing
+-----------
+
+completer_id is quasi-static, but it is timed as every other register, with
+no exception on it or on pcie_cpl_hdr. The new paths are the head entry to
+completer_id, one mux and the reset gate, and completer_id to the output
+header register across the west edge of the core. Both are short at SS
+against 1.111 ns, so the risk is hold at FF, in the functional mode on the
+first path and in shift mode on the new scan connections. Hold repair of the
+stage pads only these ends, with the flow's hold cells and margin.
+
+12.6 Frozen Comparison
+----------------------
+
+The ECO's sign-off configuration has the same locked limits as the base,
+reads the ECO stage's files, and proves the ECO netlist equal to the patched
+copy resynthesized. Its frozen table starts from release 1.3's final DEF and
+keeps the ports, pins, pin order, outline, placement and clock tree. Each
+exception is given with its reason in the configuration. Its own targets are
+given in the following table.
+
+===============  ================================================================
+Figure           Target
+===============  ================================================================
+cells_moved      0
+cells_added      at most 200
+cells_removed    only the cells that the change frees, each listed
+nets_rerouted    recorded
+===============  ================================================================

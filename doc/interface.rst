@@ -181,10 +181,11 @@ enables of 0 is not legal PCIe, and its byte count is undefined.
 ==========================
 
 A configuration packet (DW0[31:24] = 8'h7F) writes the registers below from
-its DW1. Each memory read captures the registers as they are when it is
-accepted, so a configuration packet acts on the reads behind it and never on
-a read already accepted. Core reset returns the registers to their reset
-values, which the following table gives.
+its DW1 when it leaves the head of the header queue (section 4.3). Each memory
+read captures mps, rcb and fault_report as they are when it is accepted, so a
+configuration packet acts on the reads behind it and never on a read already
+accepted. Core reset returns the registers to their reset values, which the
+following table gives.
 
 =============  ========  ========  ============================================
 Register       DW1 bits  Reset     Meaning
@@ -192,7 +193,18 @@ Register       DW1 bits  Reset     Meaning
 mps            1:0       0         max payload: 0 = 128 B, 1 = 256 B, 2 = 512 B, 3 = 512 B
 rcb            4         0         read completion boundary: 0 = 64 B, 1 = 128 B
 fault_report   8         0         send a fault record for each faulted request
+completer_id   31:16     0         Completer ID of every completion (ECO 1)
 =============  ========  ========  ============================================
+
+completer_id is added by ECO 1 and is not captured at acceptance. Each
+completion, CplD and Completer Abort alike, carries the value that
+completer_id holds when the completion's sop beat leaves on pcie_cpl\_
+(section 7.3). A configuration packet with DW1[31:16] = 0 leaves completions
+as they were before ECO 1. A read accepted after a configuration packet has
+been accepted carries the new value. A read that is outstanding when the
+packet is accepted, which is from its own acceptance until its last
+completion has left, carries the old or the new value in each of its
+completions (section 10).
 
 6. Fragments and Translation
 ============================
@@ -284,7 +296,7 @@ DW0    18      Attr[2], from the request
 DW0    14      EP: 1 if any line that the completion carries returned with fab_rsp_err
 DW0    13:12   Attr[1:0], from the request
 DW0    9:0     Length in DW of the data; 0 for Completer Abort
-DW1    31:16   Completer ID: 0 (the controller inserts the port's ID)
+DW1    31:16   Completer ID: completer_id (section 5, ECO 1)
 DW1    15:13   Status: 3'b000 successful, 3'b100 Completer Abort
 DW1    11:0    Byte Count (section 7.2)
 DW2    31:16   Requester ID, from the request
@@ -454,7 +466,8 @@ invalidation against fragments in flight       INV_ACK waits until they have ret
 invalidation of a page cached in two ways      not possible, because at most one way matches a key
 return to a bank that the gather is reading    the return waits in the return buffer, and the order of writes is free
 header store write against read                the write goes first and the read waits a cycle
-configuration packet with reads in flight      reads already accepted keep the registers that they captured
+configuration packet with reads in flight      reads already accepted keep the mps, rcb and fault_report that they captured
+completer_id written with reads outstanding    each completion of those reads carries the old or the new completer_id (ECO 1)
 two reads of one address                       independent, with completions in acceptance order
 core reset in mid-traffic                      section 9, and the first header after it is accepted normally
 walker reset in mid-traffic                    section 9, and waiting fragments complete after the link handshake
