@@ -83,7 +83,7 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 63    2026-12-22  detailed route  +49.0        0          +2.5      10           0           --               release_1_3.rst
 64    2026-12-22  detailed route  +45.3        0          +3.9      70           0           --               release_1_3.rst
 65    2026-12-22  sign-off        +57.0        --         +2.3      10           0           8,027            release_1_3.rst
-66    2026-12-22  sign-off        +57.0        --         +2.3      --           0           8,027            release_1_3.rst
+66    2026-12-22  sign-off        --           --         --        --           --          --               release_1_3.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -145,7 +145,8 @@ and the stages after it on run 46's stitched database, and run 64 on release
 1.1's, with the flow's own timing after the trunk stage. Run 65 is make
 signoff on a clean checkout inside the project folder at commit de3b6c3,
 with the sign-off command's figures and the flow's global-route overflow
-before repair, and run 66 the release run on run 65's build.
+before repair, and run 66 the release run on run 65's build, whose record
+did not land.
 
 runs/signoff.csv holds the main figures of run 65. It is written by the
 sign-off command's --record option, and its record check compares later

@@ -317,4 +317,8 @@ The layout picture is doc/layout.png, drawn from run 65's final DEF.
 9. Release Run (Run 66)
 =======================
 
-Run 66 is recorded in the commit after the release commit.
+Run 66 was ``signoff run signoff/breccia_ibr.toml --release`` on run 65's
+build at commit 1e81d07. Its record did not land: the session that ran it
+ended before the run's verdict was committed, and its log is not kept.
+Release 1.3 therefore rests on run 65 alone. Release 1.4's release run on
+the base configuration stands for the frozen base (Runs: Release 1.4).
