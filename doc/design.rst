@@ -1290,8 +1290,11 @@ head entry and are cleared by core reset through the gate's force input, as
 the other configuration registers are. A new sixteen-bit connection takes
 completer_id from the intake to the completion aligner, where it fills
 DW1[31:16] of the header that the output header register loads with each sop
-beat. The output header register keeps its clock gate, so a waiting sop beat
-holds its header until it leaves.
+beat. With a ready latency of two cycles, a beat in the output register
+always leaves in the cycle after it is loaded, so the header carries
+completer_id as it stands at that edge. A configuration packet leaves the
+head at least seven edges before any sop of a read behind it can be loaded,
+so such a read always carries the new value.
 
 The sixteen output header registers of DW1[31:16] exist in release 1.3 with
 a constant input. The ECO gives them a new input and adds the sixteen
@@ -1302,54 +1305,80 @@ and no port, pin, throughput or latency changes.
 -------------------
 
 The patched copy is synthesized with release 1.3's synthesis script and
-settings. The ECO stage compares the fan-in of every register of that
-netlist with the fan-in of the same register in the database, by name, and
-takes the registers whose inputs differ or that are new. For each of them it
-copies the fan-in cone from the patched netlist into the database, down to
-the registers, ports and clock gates where the cone meets the frozen design,
-and connects it there to the database's own nets. A new register becomes
-the scan flop that the scan stage uses for every register. A cell that the
-change leaves without a load is removed, and the removed cells are listed.
+settings. The registers that the ECO changes are named in a list
+(eco/registers.txt): the sixteen new completer_id registers and the sixteen
+output header registers. The stage stops unless the new registers of the
+patched netlist are exactly those listed, every register of the base is in
+the patched netlist, and each listed register's fan-in differs from the
+base's. Registers are not picked by comparing the two netlists' structure,
+because a fresh synthesis restructures logic elsewhere (66 other registers
+differ in the registers that their fan-in reaches, with the same function),
+and the database carries repair buffers that a fresh synthesis lacks. The
+equivalence check of the final netlist with the patched netlist decides the
+rest.
+
+For each listed register the stage copies the fan-in cone from the patched
+netlist into the database, down to the registers and clock gates where the
+cone meets the frozen design, and connects it there to the database's own
+nets. A new register becomes the scan flop that the scan stage uses for
+every register. A cell that the change leaves without a load is removed, and
+the removed cells are listed.
 
 12.3 Placement, Routing and Repair
 ----------------------------------
 
 Release 1.3 carries no spare cells, so the ECO adds cells on all layers.
-Every cell of the database is locked where it stands. The fill cells are
-taken out, each new cell is put at the centre of the pins that it connects,
-and detailed placement legalizes the new cells alone onto free sites. The
-fill goes back into the sites left free. Global routing and detailed routing
-then run incrementally, so that only the new and changed nets get wires,
-and the stage extracts parasitics with the flow's rules and repairs hold and
-setup on the paths through the new cells only. It saves its database as a
-stage of its own, and the views, the picture and sign-off read it.
+The new registers are placed in a block of four by four beside their clock
+gate, so that their clock wire is as short as the other sinks'. Each other
+new cell is put at the centre of the pins that it connects. The fill cells
+within 3 um and one row of each new cell are removed, every other cell is
+locked, and detailed placement legalizes the new cells alone, with the
+placement padding of the manufacturability rules. The nets whose pins
+changed lose their wires and are routed again by incremental global and
+detailed routing.
+
+The routed change is then extracted and timed in both modes at SS and FF,
+and repaired in up to three passes. Each pass may change only the new cells
+and the nets that the ECO touched, the data and scan inputs of the
+registers whose clock gate took new sinks included. The base's cells and
+every other net are held, and clock nets are never repaired. The repair
+cells are legalized as above and routed incrementally, and the next pass
+times the result on new extraction. The fill goes back into the sites left
+free at the end. The stage saves its database as a stage of its own, and
+the views, the picture and sign-off read it.
 
 12.4 Scan and Clock
 -------------------
 
-Each of the sixteen chains takes one new flop, so the chains stay within one
-flop of each other. A new flop joins the chain whose flop lies nearest it,
-each chain once, and enters that chain after the flop of the same chain that
-is clocked latest among those earlier than the configuration gate's leaf,
-which keeps every shift path launched no earlier than it is captured, as the
-tree stage orders them (section 5.6). The chain list that the scan shift
-simulation reads is written again by the ECO stage.
+The sixteen chains end at 10 chains of 641 flops and 6 of 640, so a chain
+of 639 takes up to two new flops and a chain of 640 up to one. A new flop
+enters a chain between two core_clk flops, the one before clocked no earlier
+than the new flop and the one after no later, as the tree stage orders
+them (section 5.6). The configuration gate's leaf is among the earliest of
+the tree at FF (about 180 ps), so several chains have no such place, and
+there the flop before may be up to 5 ps earlier or the flop after up to
+5 ps later. Each ps over counts as 20 um of scan wire, and each flop takes
+the cheapest place that is left. Chain ends are not used, because the scan
+ports carry a budget in the functional mode as well. The new scan wires run
+to the chains' own regions and are up to about 500 um long, and repair
+buffers them where they break a slew or capacitance limit. The chain list
+that the scan shift simulation reads is written again by the ECO stage,
+with each insertion and its arrivals in scan_insertions.rpt.
 
-The new registers hang on the configuration gate's leaf net, which drove
-four registers in release 1.3 and drives twenty after the ECO. The tree's
-cells stay in place and unchanged, and the new sinks are the only change to
-it, which the frozen comparison lists with its reason.
+The new registers hang eight on the configuration gate and eight on its
+copy on the same leaf, which drove one register each in release 1.3. The
+tree's cells stay in place and unchanged, and the new sinks are the only
+change to it, which the frozen comparison lists with its reason.
 
 12.5 Timing
 -----------
 
 completer_id is quasi-static, but it is timed as every other register, with
 no exception on it or on pcie_cpl_hdr. The new paths are the head entry to
-completer_id, one mux and the reset gate, and completer_id to the output
-header register across the west edge of the core. Both are short at SS
-against 1.111 ns, so the risk is hold at FF, in the functional mode on the
-first path and in shift mode on the new scan connections. Hold repair of the
-stage pads only these ends, with the flow's hold cells and margin.
+completer_id, the header's mux and the reset gate, and completer_id to the
+output header register near the west edge. The sixteen new sinks load the
+two gates, which delays their existing registers (mps, rcb) by a few ps, so
+their data and scan inputs are open to hold repair as well.
 
 12.6 Frozen Comparison
 ----------------------
@@ -1357,9 +1386,10 @@ stage pads only these ends, with the flow's hold cells and margin.
 The ECO's sign-off configuration has the same locked limits as the base,
 reads the ECO stage's files, and proves the ECO netlist equal to the patched
 copy resynthesized. Its frozen table starts from release 1.3's final DEF and
-keeps the ports, pins, pin order, outline, placement and clock tree. Each
-exception is given with its reason in the configuration. Its own targets are
-given in the following table.
+keeps the ports, pins, pin order, outline, placement and clock tree, with
+the new registers, the fill cells and the freed constant drivers excepted
+for the reasons given in the configuration. Its own targets are given in
+the following table.
 
 ===============  ================================================================
 Figure           Target

@@ -478,3 +478,134 @@ took or the reason for none, and the run that covers it.
        extracted wires, and sign-off's hold check on the final layout
        decides.
      - sign-off slack check, run 65
+
+ECO 1: Completer ID Register
+----------------------------
+
+The Interface Specification's text for ECO 1 (sections 5, 7.3 and 10) and
+the ECO plan of the Design Specification, section 12, were read before the
+ECO was built, against the requirements and the plan alone, by working a
+configuration packet with reads outstanding, a core reset in mid-traffic
+with a nonzero ID, the Completer Abort, a shift through the new registers,
+their hold at FF in both modes and the frozen comparison. The findings are
+given in the following table, each with the fix that was taken or the
+reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 35 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - medium
+     - Packets P1 (B) and P2 (C) around a read R that is sent between them.
+       The sop rule gives R the value C, the "new value" sentence gives B,
+       and a read outstanding across both packets may carry A, B or C,
+       where the text allowed only old or new. A design that returns to an
+       earlier value would pass a bench written from section 10.
+     - The rule is stated at the ports: the values follow the packets in
+       their order on pcie_hdr\_ and never return to an earlier one, and a
+       read that follows a packet carries that packet's value or a later
+       one (Interface Specification, sections 5 and 10).
+     - testbench check along the completion stream, runs config and
+       completer_id
+   * - E2
+     - low
+     - Acceptance of a configuration packet was not defined at the ports.
+       A packet written at the edge that loads a sop beat leaves the beat
+       with the old value while the register holds the new one. With a
+       ready latency of two cycles a beat in the output register always
+       leaves in its own cycle, so "a waiting sop beat" refers to no state.
+     - The value is the one at the edge after which the sop beat is
+       offered. Outstanding is counted from the read's transfer on
+       pcie_hdr\_, and the bench takes a packet as accepted any time after
+       its transfer. The sentence on the waiting beat is gone (Design
+       Specification, section 12.1).
+     - testbench, run completer_id with pcie_cpl_ready low around a packet
+   * - E3
+     - medium
+     - With leaves at 200, 190 and 180 ps and the configuration leaf at
+       185 ps, "the flop clocked latest among those earlier than the leaf"
+       puts the new flop after a 180 ps flop, launching earlier than it
+       captures. Chain 15's walker_clk flops have no comparable arrival.
+     - A new flop enters between a flop clocked no earlier and a flop
+       clocked no later than its own leaf, both core_clk flops, within a
+       5 ps allowance where a chain has no such place (Design
+       Specification, section 12.4). Each insertion and its arrivals are
+       reported.
+     - scan_insertions.rpt of the ECO stage, scan shift simulation and
+       shift-mode hold in sign-off
+   * - E4
+     - medium
+     - One new flop in each of ten or more chains sends scan wires of up
+       to 500 um across the SRAM field, hung on the QN nets of existing
+       flops whose functional paths pass through no new cell.
+     - Not taken. Passing a boundary flop from chain to chain would rewire
+       many scan nets of the frozen design for an ECO of sixteen flops.
+       The long scan nets are open to repair, which buffers them where a
+       slew or capacitance limit breaks, and sign-off times every
+       functional path from those flops.
+     - sign-off slack and electrical checks on the ECO database
+   * - E5
+     - medium
+     - The completer_id to header path and the registers whose clock gate
+       takes sixteen new sinks (mps, rcb) were outside the repair, so a
+       few ps of extra clock delay could break hold that was repaired to a
+       2 ps margin.
+     - Repair opens the new cells, every net that the ECO touched, and the
+       data and scan inputs of the registers on the two gates (Design
+       Specification, sections 12.3 and 12.5).
+     - sign-off slack check in both modes at SS and FF
+   * - E6
+     - high
+     - Taking out all fill and placing it again renames more than 100,000
+       fill cells, which fails cells_added and cells_removed.
+     - Only the fill within 3 um and one row of each new cell is taken
+       out, and the fill cells are excepted in the frozen table with their
+       reason, so cells_added counts the ECO's logic.
+     - frozen check of the ECO's sign-off
+   * - E7
+     - medium
+     - Repair after the fill is back and after routing leaves a repair
+       buffer with no site and no wire.
+     - Repair runs on the routed and extracted change, its cells are
+       legalized into cleared sites and routed incrementally, in up to
+       three passes, before the fill goes back.
+     - ECO stage log, sign-off placement, routing and drc checks
+   * - E8
+     - high
+     - Picking the changed registers by comparing the structure of the two
+       netlists takes registers whose hold buffers or restructured logic
+       differ, and copying their cones would drop repair and add far more
+       than 200 cells.
+     - Confirmed: 66 other registers differ in the registers that their
+       fan-in reaches. The ECO takes the registers that eco/registers.txt
+       lists and stops unless the new ones are exactly those listed and each
+       listed one differs; equivalence decides the rest.
+     - ECO stage's cone step, sign-off equivalence check
+   * - E9
+     - medium
+     - No testbench change was named, so a removed reset term, swapped ID
+       bits or a Completer Abort with ID 0 would survive.
+     - The testbench patch in eco/ checks completer_id on every
+       completion, and the config run and the completer_id run cover
+       packets before traffic, changes while idle and with reads
+       outstanding, Completer Aborts, core and walker resets.
+     - sign-off bench and mutants on the patched RTL
+   * - E10
+     - low
+     - A new scan flop legalized into a one-site gap beside a scan flop
+       breaks the padding rule.
+     - The ECO stage loads the rule script before legalizing, so the
+       padding holds for the new cells.
+     - manufacturability counts on the ECO database
+   * - E11
+     - low
+     - A new cell's M1 pin placed under an existing M1 wire shorts with it.
+     - The detailed router repairs such conflicts, and the nets it reroutes
+       are counted.
+     - sign-off routing, drc and lvs checks

@@ -198,13 +198,20 @@ completer_id   31:16     0         Completer ID of every completion (ECO 1)
 
 completer_id is added by ECO 1 and is not captured at acceptance. Each
 completion, CplD and Completer Abort alike, carries the value that
-completer_id holds when the completion's sop beat leaves on pcie_cpl\_
-(section 7.3). A configuration packet with DW1[31:16] = 0 leaves completions
-as they were before ECO 1. A read accepted after a configuration packet has
-been accepted carries the new value. A read that is outstanding when the
-packet is accepted, which is from its own acceptance until its last
-completion has left, carries the old or the new value in each of its
-completions (section 10).
+completer_id holds at the clock edge after which its sop beat is offered on
+pcie_cpl\_ (pcie_cpl_valid high with pcie_cpl_sop), and the beat leaves in
+that cycle (section 3.2). A configuration packet with DW1[31:16] = 0 leaves
+completions as they were before ECO 1.
+
+Seen at the ports, the values follow the configuration packets in their
+order on pcie_hdr\_ and never return to an earlier one along the completion
+stream. Every completion of a read that follows a configuration packet on
+pcie_hdr\_ carries that packet's value or the value of a later packet. A
+read is outstanding from its transfer on pcie_hdr\_ until its last
+completion has left, and a read that is outstanding when a configuration
+packet is transferred may carry the value from before the packet in any of
+its completions (section 10). After core reset the value is 0 until a
+configuration packet is taken.
 
 6. Fragments and Translation
 ============================
@@ -467,7 +474,7 @@ invalidation of a page cached in two ways      not possible, because at most one
 return to a bank that the gather is reading    the return waits in the return buffer, and the order of writes is free
 header store write against read                the write goes first and the read waits a cycle
 configuration packet with reads in flight      reads already accepted keep the mps, rcb and fault_report that they captured
-completer_id written with reads outstanding    each completion of those reads carries the old or the new completer_id (ECO 1)
+completer_id written with reads outstanding    old, new or later value in each completion, never going back (ECO 1)
 two reads of one address                       independent, with completions in acceptance order
 core reset in mid-traffic                      section 9, and the first header after it is accepted normally
 walker reset in mid-traffic                    section 9, and waiting fragments complete after the link handshake

@@ -18,7 +18,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place flow-ci check-floorplan-case check-constraints-cases equivalence-ci flow-picture flow-congestion FORCE
-.PHONY: stitch cts route eco eco2 trunk final gds views layout-picture layout-overview signoff signoff-quick
+.PHONY: stitch cts route eco eco2 trunk final gds views layout-picture layout-overview signoff-base signoff-quick
 
 # ------------------------------------------------------------------------------
 # Content of the inputs
@@ -267,8 +267,8 @@ CHECK_SETTINGS  = CHECK_STAGE=final CHECK_CHAINS=$(FLOW_DIR)/cts/chains.txt \
 # Every level is rebuilt as needed, then sign-off and the project's own checks
 # run, which the Makefile takes from $(CHECKS_FILE). The checks run side by
 # side, CHECK_JOBS at a time, and all of them run before the target fails on
-# any.
-signoff: $(FLOW_DIR)/final/final.gds $(FLOW_DIR)/synth/synth.v views
+# any. make signoff runs this for the base and then for each ECO.
+signoff-base: $(FLOW_DIR)/final/final.gds $(FLOW_DIR)/synth/synth.v views
 	failed=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(PROJECT_CHECKS); do \

@@ -30,12 +30,15 @@ KEEPOUT       = (230, 60, 60)
 PIN           = (250, 220, 60)
 OUTLINE       = (120, 128, 140)
 PHYSICAL_ONLY = ("FILLER", "TAPCELL", "DECAP")
+MARK          = (0, 230, 230)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--width", type=int, default=640)
 parser.add_argument("--out", required=True)
+parser.add_argument("--mark", help="file of instance names drawn as marked cells")
+parser.add_argument("--mark-label", default="marked cells")
 arguments = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -206,12 +209,36 @@ for x, y in pins:
     else:
         image[0:depth, max(column - 1, 0):column + 1] = PIN
 
+# Marked cells, each a ring of about 2.5 um around its place
+marked = 0
+if arguments.mark:
+    with open(arguments.mark) as handle:
+        names = {line.split()[0].replace("\\", "") for line in handle if line.strip() and not line.startswith("#")}
+    found = set()
+    ring = max(3, int(round(2.5 * scale)))
+    for name, master, x, y, orientation in components:
+        if name.replace("\\", "") not in names:
+            continue
+        found.add(name.replace("\\", ""))
+        x_low, y_low, x_high, y_high = footprint(master, x, y, orientation)
+        row = int((die[3] - (y_low + y_high) / 2) * scale)
+        column = int(((x_low + x_high) / 2 - die[0]) * scale)
+        rows, columns = numpy.ogrid[0:height, 0:width]
+        band = slice(max(row - ring - 2, 0), row + ring + 3), slice(max(column - ring - 2, 0), column + ring + 3)
+        distance = numpy.hypot(rows[band[0]] - row, columns[:, band[1]] - column)
+        image[band][(distance >= ring - 1) & (distance <= ring + 1)] = MARK
+    marked = len(found)
+    if found != names:
+        sys.exit(f"overview: {len(names - found)} marked cells are not in the DEF, such as {sorted(names - found)[0]}")
+
 # ------------------------------------------------------------------------------
 # Picture with legend
 # ------------------------------------------------------------------------------
 
 entries = [(label, colour) for _, label, colour in UNITS] + [
     ("monitor keep-out", KEEPOUT), ("pins", PIN), ("standard cells, by density", CELL_FULL)]
+if arguments.mark:
+    entries.append((arguments.mark_label, MARK))
 legend_height = 40
 commands = ["-resize", f"{arguments.width}x", "-background", "white", "-gravity", "south",
             "-splice", f"0x{legend_height}", "-gravity", "northwest",
@@ -239,4 +266,4 @@ with tempfile.NamedTemporaryFile(suffix=".ppm") as raw:
                     "-define", "png:compression-level=9", arguments.out], check=True)
 
 print(f"overview: {len(components)} components, {len(macros)} macros, {len(pins)} pins, "
-      f"{len(keepouts)} keep-out, {width // 2}x{final_height + legend_height} px")
+      f"{len(keepouts)} keep-out, {marked} marked, {width // 2}x{final_height + legend_height} px")

@@ -1,0 +1,39 @@
+# ==============================================================================
+# breccia_ibr_eco1.toml : sign-off configuration of ECO 1
+# ==============================================================================
+
+include = ["signoff/breccia_ibr.limits.toml", "signoff/breccia_ibr_common.toml"]
+design  = "eco/design.json"
+patience = 3
+
+# The patched copy resynthesized is the reference of the equivalence check,
+# and the ECO stage's database is the layout.
+[files]
+synth = "build/eco1/flow/synth/synth.v"
+def   = "build/eco1/flow/final/final.def"
+gds   = "build/eco1/flow/final/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen release 1.3
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/final/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_intake.completer_id_q*", "FILLER*", "u_cpl.u_align.pcie_cpl_hdr*_12*"]
+reason = "the sixteen completer_id registers are new sinks of the configuration gate and its copy; fill cells give way to the new cells and fill the sites that they leave; the constant drivers of the sixteen completer ID header bits are freed by the change"
+
+# ------------------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 200
+
+[[goal]]
+figure = "nets_rerouted"
