@@ -1387,8 +1387,8 @@ The ECO's sign-off configuration has the same locked limits as the base,
 reads the ECO stage's files, and proves the ECO netlist equal to the patched
 copy resynthesized. Its frozen table starts from release 1.3's final DEF and
 keeps the ports, pins, pin order, outline, placement and clock tree, with
-the new registers, the fill cells and the freed constant drivers excepted
-for the reasons given in the configuration. Its own targets are given in
+the new registers and the freed constant drivers excepted for the reason
+given in the configuration. The check does not count fill cells. Its own targets are given in
 the following table.
 
 ===============  ================================================================

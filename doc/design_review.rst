@@ -565,8 +565,8 @@ reason for none, and the test or run that covers it.
      - Taking out all fill and placing it again renames more than 100,000
        fill cells, which fails cells_added and cells_removed.
      - Only the fill within 3 um and one row of each new cell is taken
-       out, and the fill cells are excepted in the frozen table with their
-       reason, so cells_added counts the ECO's logic.
+       out and put back where sites stay free. The frozen check does not
+       count fill cells, so cells_added counts the ECO's logic alone.
      - frozen check of the ECO's sign-off
    * - E7
      - medium

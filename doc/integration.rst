@@ -442,9 +442,15 @@ both scripts on the bad inputs in ``tests/cases``.
 8. Hand-off Views
 =================
 
-``make views`` builds the views in the following table from the routed
-database into ``build/flow/views``. They are rebuilt for every layout and are
-not kept in the repository.
+The views of release 1.4 are built from the database of ECO 1, which adds
+the completer_id register (Breccia-IBR Interface Specification, section 5)
+to release 1.3's routed block. ``make eco1-views`` builds them into
+``build/eco1/flow/views``, and ``make views`` builds the same set for the
+base into ``build/flow/views``. The ports and pins are those of release 1.3,
+and DW1[31:16] of pcie_cpl_hdr now carries completer_id where release 1.3
+drove 0. The block carries no spare cells, so a later functional change
+adds cells on all layers, as ECO 1 did. The views are rebuilt for every
+layout and are not kept in the repository.
 
 =======  ==========================  ===================================================
 View     File                        Content

@@ -341,17 +341,24 @@ proc legalize {insts} {
     set block [ord::get_db_block]
     set moving {}
     foreach inst $insts { dict set moving [$inst getName] 1 }
+    # Every other cell is locked whatever its status, and gets it back.
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $moving [$inst getName]]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+        set status [$inst getPlacementStatus]
+        if {$status in {LOCKED FIXED COVER}} continue
+        lappend locked [list $inst $status [$inst getLocation] [$inst getOrient]]
+        $inst setPlacementStatus LOCKED
     }
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    set moved 0
+    foreach entry $locked {
+        lassign $entry inst status location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { incr moved }
+        $inst setPlacementStatus $status
+    }
+    if {$moved > 0} {
+        error "eco1: legalization moved $moved cells of the base"
     }
 }
 

@@ -20,8 +20,8 @@ gds   = "build/eco1/flow/final/final.gds"
 [frozen]
 start  = "build/flow/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_intake.completer_id_q*", "FILLER*", "u_cpl.u_align.pcie_cpl_hdr*_12*"]
-reason = "the sixteen completer_id registers are new sinks of the configuration gate and its copy; fill cells give way to the new cells and fill the sites that they leave; the constant drivers of the sixteen completer ID header bits are freed by the change"
+except = ["u_intake.completer_id_q*", "u_cpl.u_align.pcie_cpl_hdr*_12*"]
+reason = "the sixteen completer_id registers are new sinks of the configuration gate and its copy, and the constant drivers of the sixteen completer ID header bits are freed by the change"
 
 # ------------------------------------------------------------------------------
 # Targets of the ECO
