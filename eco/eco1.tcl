@@ -24,6 +24,35 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set unit  [$block getDbUnitsPerMicron]
+
+# Place of every base cell but fill, to hold each step to the frozen
+# placement
+set base_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set base_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+proc check_base_places {step {restore 0}} {
+    global base_places
+    set block [ord::get_db_block]
+    set moved {}
+    dict for {name place} $base_places {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        if {[list [$inst getLocation] [$inst getOrient]] ne $place} {
+            lappend moved $name
+            if {$restore} {
+                lassign $place location orient
+                $inst setOrient $orient
+                $inst setLocation {*}$location
+            }
+        }
+    }
+    if {[llength $moved] > 0 && !$restore} {
+        error "eco1: $step moved [llength $moved] base cells, such as [lindex $moved 0]"
+    }
+    puts "eco1: $step moved [llength $moved] base cells[expr {$restore ? ", put back" : ""}]"
+}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc db_name {name} {
@@ -365,6 +394,7 @@ proc legalize {insts} {
 set removed_fill 0
 puts "eco1: [clear_fill $new_insts] fill cells cleared for the new cells"
 legalize $new_insts
+check_base_places "placement of the new cells"
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -496,8 +526,10 @@ proc reroute_changed {before} {
 set touched [reroute_changed $before_pins]
 puts "eco1: [llength $touched] nets rerouted for the change"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+check_base_places "global routing of the change"
 set_thread_count $route_threads
 detailed_route -output_drc $stage_dir/drc_change.rpt {*}$eco_route_options -verbose 1
+check_base_places "detailed routing of the change"
 
 # ------------------------------------------------------------------------------
 # Repair of what the change touches
@@ -589,6 +621,11 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
     foreach inst $held_insts { $inst setDoNotTouch 0 }
     foreach net $held_nets { $net setDoNotTouch 0 }
 
+    # Repair shifts a neighbour now and then to seat a buffer, though the
+    # neighbour is held. Such cells go back to their places, and
+    # legalization finds the buffer a free site instead.
+    check_base_places "repair pass $pass" 1
+
     set repair_insts {}
     foreach inst [$block getInsts] {
         if {![dict exists $cells_before [$inst getName]]} {
@@ -601,11 +638,13 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
         puts "eco1: [clear_fill $repair_insts] fill cells cleared for repair"
         legalize $repair_insts
     }
+    check_base_places "legalization of repair pass $pass"
     set repaired [reroute_changed $before_repair]
     lappend rerouted_names {*}$repaired
     puts "eco1: repair pass $pass, [llength $repaired] nets rerouted"
     global_route -end_incremental
     detailed_route -output_drc $stage_dir/drc.rpt {*}$eco_route_options -verbose 1
+    check_base_places "routing of repair pass $pass"
     if {[llength $repaired] == 0} break
 }
 set rerouted [llength [lsort -unique $rerouted_names]]
@@ -614,6 +653,7 @@ filler_placement [lmap cell $fill_cells { regsub {_R$} $cell {_*} }]
 global_connect
 check_placement -verbose
 check_supply_pins
+check_base_places "fill"
 
 # ------------------------------------------------------------------------------
 # Database, parasitics and timing
