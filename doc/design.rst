@@ -1227,7 +1227,8 @@ latency       header to fab_req_valid of a hitting fragment on an idle block
               (section 3.2), and the rate of single-line reads (section 3.5)
 sizes         reads of every length and alignment, 3DW and 4DW headers, page
               crossings, dropped headers, at every MPS and RCB
-config        configuration packets with reads in flight
+config        configuration packets with reads in flight, and in ECO 1's
+              patched testbench the completer ID cases after them
 misses        misses, walk merging, fills of both ways of one row, misses around a
               fill, fault fills, pages without read permission, a faulting first
               page of a page-crossing read under long fabric latency

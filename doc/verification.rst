@@ -255,6 +255,47 @@ single_line_gbytes_per_s          latency      single-line completions over
                                                every two cycles
 ================================  ===========  =================================
 
+5.1 ECO 1
+---------
+
+ECO 1's testbench is the frozen testbench with the patch eco/tb.patch, which
+make applies to a copy under build/eco1/src together with the RTL patch. The
+reference model keeps every completer_id written since core reset and checks
+DW1[31:16] of every completion in every run. The bench cannot see a
+configuration packet leave the head of the header queue, so it takes a
+packet as accepted at any time after its transfer on pcie_hdr\_. A completion
+must carry a value between that of the last packet sent before its read and
+that of the last packet sent before its sop beat, and the values along the
+completion stream never return to an earlier one. Where the two bounds meet
+the check is exact.
+
+The sign-off command takes twelve runs at most, so the ECO's configuration
+keeps the twelve runs above, and the config run goes on with the completer
+ID cases after its own traffic. make eco1-bench also runs those cases alone
+as +test=completer_id, whose content the following table gives.
+
+=======================  ======================================================
+Plusargs                 Content
+=======================  ======================================================
++test=completer_id       two packets with nonzero IDs before traffic; 18
+                         changes while idle (walking ones, FFFF, 0000), each
+                         checked exactly; changes with reads outstanding,
+                         behind full request IDs, behind a full slot ring and
+                         two packets back to back during a ready stall; three
+                         Completer Aborts with a nonzero ID; two core resets,
+                         one in mid-traffic with ID 9C3A, each followed by a
+                         completion that must carry 0000; a walker reset that
+                         keeps the ID
+=======================  ======================================================
+
+The random runs write random IDs with their configuration packets. The ID
+checks were seen to fail on copies of the patched RTL with the ID's bits
+reversed, bit 11 stuck at 0, a reset value of 0001, the ID of the previous
+completion, and release 1.3's RTL, and to pass on a copy that holds each
+request's first ID, which the Interface Specification allows. A register
+written when the packet arrives on pcie_hdr\_ rather than when it leaves the
+head of the queue is not told apart by these checks.
+
 6. Coverage of the Design Reviews
 =================================
 

@@ -35,5 +35,13 @@ max    = 0
 figure = "cells_added"
 max    = 200
 
+# The change frees the sixteen TIELOx1 cells that held DW1[31:16] of the
+# output header at 0, one for each of u_cpl.u_align.pcie_cpl_hdr[48] to [63]
+# and named after it with a number, and nothing else. The ECO stage lists
+# them in its changes.rpt.
+[[goal]]
+figure = "cells_removed"
+max    = 16
+
 [[goal]]
 figure = "nets_rerouted"
