@@ -500,7 +500,7 @@ puts $channel "# walker_clk to core_clk through the lockup latch scan_chain15_lo
 puts $channel "# ECO 1 adds one or two completer_id flops to chains, as scan_insertions.rpt lists."
 foreach chain [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $chain] clocks flops
-    puts $channel "chain $chain $clocks $flops"
+    puts $channel "chain $chain $clocks [join $flops " "]"
 }
 close $channel
 
