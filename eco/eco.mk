@@ -12,7 +12,7 @@ ECO_SCRIPTS  := eco/eco1.tcl eco/cones.py eco/registers.txt
 ECO_BASE_FLOW := build/flow
 ECO_BASE     := $(ECO_BASE_FLOW)/final/final.odb
 
-.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-views eco1-picture eco1-bench signoff-eco1 ci-eco1
+.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-views eco1-picture eco1-bench signoff-eco1 ci-eco1 eco1-floorplan
 
 # The flow's GDS, view and check rules build the ECO's files in a make of
 # their own with FLOW_DIR at the ECO, which reads no rule of this file.
@@ -130,7 +130,19 @@ signoff-eco1: eco1-gds eco1-views $(ECO_FLOW)/synth/synth.v
 	failed=0; \
 	signoff run signoff/$(DESIGN_TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(ECO_CHECK_SETTINGS) $(PROJECT_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory eco1-floorplan || failed=1; \
 	exit $$failed
+
+# The floorplan check of the placed design on the ECO's final DEF, with the
+# sixteen chains traced and their lengths held within one flop. Its layer
+# item reads placed designs only, so it is left out on the routed one.
+ECO_FLOORPLAN_ITEMS = outline keepout macros pins chains
+
+eco1-floorplan: $(ECO_STAGE)/final.odb
+	mkdir -p build/checks_eco1
+	CHECK_DEF=$(ECO_STAGE)/final.def CHECK_ITEMS="$(ECO_FLOORPLAN_ITEMS)" CHECK_CHAINS=16 \
+	    $(CHECK_FLOORPLAN) > build/checks_eco1/floorplan.log 2>&1 || { cat build/checks_eco1/floorplan.log; exit 1; }
+	grep -h -E '^(Outline|Utilization|Keep-out|Macros|Pins|Layers|Chains|check_floorplan)' build/checks_eco1/floorplan.log
 
 # Function checks of the ECO configuration on the patched copy
 ci-eco1: $(ECO_FILES)

@@ -453,16 +453,31 @@ dict for {chain entry} $chains {
               [llength [lindex $entry 1]] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
               [lindex $times 0] $places]
 }
+# A chain shorter than the longest must take one new flop at least, so the
+# cheapest places of those chains are taken first, one for each, and the rest
+# go where room is left.
+set need {}
+dict for {chain entry} $chains {
+    dict set need $chain [expr {$longest - [llength [lindex $entry 1]]}]
+}
 set assigned {}
-set inserted {}
-foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate cost name chain position arrival launch capture
-    if {[dict exists $assigned $name] || [dict get $capacity $chain] == 0} continue
-    dict set assigned $name [list $chain $position $arrival $launch $capture $cost]
-    dict incr capacity $chain -1
+foreach phase {need room} {
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate cost name chain position arrival launch capture
+        if {[dict exists $assigned $name] || [dict get $capacity $chain] == 0} continue
+        if {$phase eq "need" && [dict get $need $chain] <= 0} continue
+        dict set assigned $name [list $chain $position $arrival $launch $capture $cost]
+        dict incr capacity $chain -1
+        dict incr need $chain -1
+    }
 }
 if {[dict size $assigned] != [llength $new_registers]} {
     error "eco1: [expr {[llength $new_registers] - [dict size $assigned]}] new flops found no place in a chain"
+}
+dict for {chain missing} $need {
+    if {$missing > 0} {
+        error "eco1: chain $chain would stay $missing flops short of the longest"
+    }
 }
 
 # Insertion from the end of each chain first, so that positions stay valid.

@@ -336,6 +336,11 @@ proc source_of {net} {
         set inst [$driver getInst]
         set master [$inst getMaster]
         if {[$master findMTerm SI] ne "NULL"} { return [list flop $inst] }
+        # A lockup latch passes the chain from its D pin.
+        if {[string match DLL* [$master getName]] && [$inst findITerm D] ne "NULL"} {
+            set net [[$inst findITerm D] getNet]
+            continue
+        }
         set inputs {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
