@@ -1351,8 +1351,9 @@ the views, the picture and sign-off read it.
 12.4 Scan and Clock
 -------------------
 
-The sixteen chains end at 10 chains of 641 flops and 6 of 640, so a chain
-of 639 takes up to two new flops and a chain of 640 up to one. A new flop
+The sixteen chains end at 10 chains of 641 flops and 6 of 640, so every
+chain of 639 takes one new flop first, and then a chain of 639 may take a
+second and a chain of 640 one. A new flop
 enters a chain between two core_clk flops, the one before clocked no earlier
 than the new flop and the one after no later, as the tree stage orders
 them (section 5.6). The configuration gate's leaf is among the earliest of
@@ -1364,7 +1365,10 @@ ports carry a budget in the functional mode as well. The new scan wires run
 to the chains' own regions and are up to about 500 um long, and repair
 buffers them where they break a slew or capacitance limit. The chain list
 that the scan shift simulation reads is written again by the ECO stage,
-with each insertion and its arrivals in scan_insertions.rpt.
+with each insertion and its arrivals in scan_insertions.rpt, and the stage
+stops when a chain would end short of the others. The floorplan check
+traces the sixteen chains on the ECO's final DEF, through the lockup latch
+of chain 15, and holds their lengths within one flop.
 
 The new registers hang eight on the configuration gate and eight on its
 copy on the same leaf, which drove one register each in release 1.3. The
