@@ -512,7 +512,7 @@ reason for none, and the test or run that covers it.
        read that follows a packet carries that packet's value or a later
        one (Interface Specification, sections 5 and 10).
      - testbench check along the completion stream, runs config and
-       completer_id
+       completer_id, sign-off bench of run 74
    * - E2
      - low
      - Acceptance of a configuration packet was not defined at the ports.
@@ -525,7 +525,8 @@ reason for none, and the test or run that covers it.
        pcie_hdr\_, and the bench takes a packet as accepted any time after
        its transfer. The sentence on the waiting beat is gone (Design
        Specification, section 12.1).
-     - testbench, run completer_id with pcie_cpl_ready low around a packet
+     - testbench, run completer_id with pcie_cpl_ready low around a
+       packet, sign-off bench of run 74
    * - E3
      - medium
      - With leaves at 200, 190 and 180 ps and the configuration leaf at
@@ -537,8 +538,8 @@ reason for none, and the test or run that covers it.
        5 ps allowance where a chain has no such place (Design
        Specification, section 12.4). Each insertion and its arrivals are
        reported.
-     - scan_insertions.rpt of the ECO stage, scan shift simulation and
-       shift-mode hold in sign-off
+     - scan_insertions.rpt of runs 73 and 74, scan shift simulation and
+       shift-mode hold in run 74's sign-off
    * - E4
      - medium
      - One new flop in each of ten or more chains sends scan wires of up
@@ -549,7 +550,7 @@ reason for none, and the test or run that covers it.
        The long scan nets are open to repair, which buffers them where a
        slew or capacitance limit breaks, and sign-off times every
        functional path from those flops.
-     - sign-off slack and electrical checks on the ECO database
+     - slack and electrical checks of run 74's ECO sign-off
    * - E5
      - medium
      - The completer_id to header path and the registers whose clock gate
@@ -559,7 +560,7 @@ reason for none, and the test or run that covers it.
      - Repair opens the new cells, every net that the ECO touched, and the
        data and scan inputs of the registers on the two gates (Design
        Specification, sections 12.3 and 12.5).
-     - sign-off slack check in both modes at SS and FF
+     - slack check of run 74's ECO sign-off, both modes at SS and FF
    * - E6
      - high
      - Taking out all fill and placing it again renames more than 100,000
@@ -567,7 +568,7 @@ reason for none, and the test or run that covers it.
      - Only the fill within 3 um and one row of each new cell is taken
        out and put back where sites stay free. The frozen check does not
        count fill cells, so cells_added counts the ECO's logic alone.
-     - frozen check of the ECO's sign-off
+     - frozen check of runs 70 to 74 (cells_moved 0 from run 72)
    * - E7
      - medium
      - Repair after the fill is back and after routing leaves a repair
@@ -575,7 +576,7 @@ reason for none, and the test or run that covers it.
      - Repair runs on the routed and extracted change, its cells are
        legalized into cleared sites and routed incrementally, in up to
        three passes, before the fill goes back.
-     - ECO stage log, sign-off placement, routing and drc checks
+     - ECO stage log, placement, routing and drc checks of run 74
    * - E8
      - high
      - Picking the changed registers by comparing the structure of the two
@@ -586,7 +587,8 @@ reason for none, and the test or run that covers it.
        fan-in reaches. The ECO takes the registers that eco/registers.txt
        lists and stops unless the new ones are exactly those listed and each
        listed one differs; equivalence decides the rest.
-     - ECO stage's cone step, sign-off equivalence check
+     - cone step of the ECO stage and its bad cases in tests/cases,
+       equivalence check of run 74
    * - E9
      - medium
      - No testbench change was named, so a removed reset term, swapped ID
@@ -595,17 +597,17 @@ reason for none, and the test or run that covers it.
        completion, and the config run and the completer_id run cover
        packets before traffic, changes while idle and with reads
        outstanding, Completer Aborts, core and walker resets.
-     - sign-off bench and mutants on the patched RTL
+     - bench and mutants of run 74's ECO sign-off, on the patched RTL
    * - E10
      - low
      - A new scan flop legalized into a one-site gap beside a scan flop
        breaks the padding rule.
      - The ECO stage loads the rule script before legalizing, so the
        padding holds for the new cells.
-     - manufacturability counts on the ECO database
+     - manufacturability counts on run 74's ECO database
    * - E11
      - low
      - A new cell's M1 pin placed under an existing M1 wire shorts with it.
      - The detailed router repairs such conflicts, and the nets it reroutes
        are counted.
-     - sign-off routing, drc and lvs checks
+     - routing, drc and lvs checks of run 74's ECO sign-off

@@ -246,17 +246,22 @@ every chain into its chain list, from which the test patterns are made.
 The tester must hold both reset pins high while the chains shift. Sign-off
 times the func and shift modes only, and no capture mode is constrained.
 
-The scan figures of run 65 are given in the following table.
+The scan figures of run 65 (release 1.3) and of run 74's ECO database
+(release 1.4) are given in the following table. ECO 1 adds one or two
+completer_id flops to fifteen chains (Breccia-IBR Design Specification,
+section 12.4).
 
-=============================  ===========================================
-Figure                         Run 65
-=============================  ===========================================
-scan flops                     10,234, of which 560 on walker_clk
-chain length                   640 flops (chains 0 to 9), 639 flops
-                               (chains 10 to 15)
-shift setup at SS              +694.2 ps (sign-off)
-shift simulation               16 of 16 chains shift (scan shift check)
-=============================  ===========================================
+=============================  =========================  =========================
+Figure                         Run 65                     Run 74, ECO 1
+=============================  =========================  =========================
+scan flops                     10,234, of which 560 on    10,250, of which 560 on
+                               walker_clk                 walker_clk
+chain length                   640 flops (chains 0 to     641 flops (chains 0 to 7,
+                               9), 639 flops (chains 10   9 and 10), 640 flops
+                               to 15)                     (chains 8 and 11 to 15)
+shift setup at SS              +694.2 ps (sign-off)       +694.2 ps (sign-off)
+shift simulation               16 of 16 chains shift      16 of 16 chains shift
+=============================  =========================  =========================
 
 7. Physical Integration
 =======================

@@ -84,6 +84,16 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 64    2026-12-22  detailed route  +45.3        0          +3.9      70           0           --               release_1_3.rst
 65    2026-12-22  sign-off        +57.0        --         +2.3      10           0           8,027            release_1_3.rst
 66    2026-12-22  sign-off        --           --         --        --           --          --               release_1_3.rst
+67    2026-12-22  final           --           --         --        --           --          --               release_1_4.rst
+68    2026-12-22  ECO stage       -288.2       --         -16.7     10           0           --               release_1_4.rst
+69    2026-12-22  ECO stage       +47.3        0          +2.4      10           0           --               release_1_4.rst
+70    2026-12-22  ECO stage       +47.3        0          +2.4      10           0           --               release_1_4.rst
+71    2026-12-22  ECO stage       +47.3        0          +2.4      10           0           --               release_1_4.rst
+72    2026-12-22  ECO stage       +47.3        0          +2.4      10           0           --               release_1_4.rst
+73    2026-12-22  ECO stage       +47.0        0          +2.4      10           0           --               release_1_4.rst
+74    2026-12-22  sign-off        +56.0        --         +2.4      10           0           8,042            release_1_4.rst
+75    --          not run         --           --         --        --           --          --               release_1_4.rst
+76    --          not run         --           --         --        --           --          --               release_1_4.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -148,7 +158,18 @@ with the sign-off command's figures and the flow's global-route overflow
 before repair, and run 66 the release run on run 65's build, whose record
 did not land.
 
-runs/signoff.csv holds the main figures of run 65. It is written by the
-sign-off command's --record option, and its record check compares later
-runs with it.
+Run 67 is ``make final`` on a clean clone of commit 1e81d07, which gave run
+65's final DEF. Runs 68 to 73 are the ECO stage of ECO 1 on run 67's final
+database, with the stage's own timing on its extracted wires, func setup at
+SS and the worse hold at FF of the two modes (run 68's hold is the
+functional mode's, -33.2 ps in shift). Their overflow is the incremental
+global route's count of gcell edges over capacity, all on nets of release
+1.3. Run 74 is make signoff of the base and of ECO 1 in that clone, and its
+row gives the ECO configuration's figures; the base configuration gave run
+65's. Runs 75 and 76, the release runs of both configurations, were not run.
+
+runs/signoff.csv holds the main figures of run 65, for the base
+configuration, and of run 74's ECO database, for the ECO configuration.
+It is written by the sign-off command's --record option, and its record
+check compares later runs with it.
 
