@@ -125,6 +125,8 @@ module breccia_ibr
   logic                         id_free_valid;
   logic [ID_WIDTH-1:0]          id_free_id;
 
+  logic [15:0] completer_id;
+
   ibr_intake u_intake (
     .clk            (core_clk),
     .core_reset     (core_reset),
@@ -149,7 +151,8 @@ module breccia_ibr
     .frag_req       (frag_req),
     .frag_rid       (frag_rid),
     .frag_iova      (frag_iova),
-    .frag_report    (frag_report)
+    .frag_report    (frag_report),
+    .completer_id   (completer_id)
   );
 
   ibr_tracker u_tracker (
@@ -440,6 +443,7 @@ module breccia_ibr
     .acc_valid      (acc_valid),
     .acc_id         (acc_id),
     .acc_hdr        (acc_hdr),
+    .completer_id   (completer_id),
     .slot_free      (slot_free),
     .id_free_valid  (id_free_valid),
     .id_free_id     (id_free_id),

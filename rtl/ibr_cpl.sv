@@ -14,6 +14,7 @@ module ibr_cpl
   input  logic                         acc_valid,
   input  logic [ID_WIDTH-1:0]          acc_id,
   input  logic [HEADER_WORD_WIDTH-1:0] acc_hdr,
+  input  logic [15:0]                  completer_id,
 
   // Releases to the tracker
   output logic                         slot_free,
@@ -205,6 +206,7 @@ module ibr_cpl
     .op_lanes       (op_lanes),
     .op_header      (op_header),
     .line           (line),
+    .completer_id   (completer_id),
     .pcie_cpl_valid (pcie_cpl_valid),
     .pcie_cpl_ready (pcie_cpl_ready),
     .pcie_cpl_sop   (pcie_cpl_sop),

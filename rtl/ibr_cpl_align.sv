@@ -22,6 +22,7 @@ module ibr_cpl_align (
   input  logic [3:0]   op_lanes,
   input  logic [58:0]  op_header,
   input  logic [511:0] line,
+  input  logic [15:0]  completer_id,
 
   // Completion port
   output logic         pcie_cpl_valid,
@@ -172,7 +173,7 @@ module ibr_cpl_align (
                           1'b0, header_traffic_class, 1'b0, header_attributes[2], 3'b000,
                           header_poisoned, header_attributes[1:0], 2'b00,
                           header_abort ? 10'd0 : {2'b00, header_length}};
-  assign header[63:32] = {16'h0000, header_abort ? 3'b100 : 3'b000, 1'b0, header_count};
+  assign header[63:32] = {completer_id, header_abort ? 3'b100 : 3'b000, 1'b0, header_count};
   assign header[95:64] = {header_requester_id, header_tag, 1'b0, header_lower};
 
   // --------------------------------------------------------------------------

@@ -39,7 +39,10 @@ module ibr_intake
   output logic [ID_WIDTH-1:0]          frag_req,
   output logic [RID_WIDTH-1:0]         frag_rid,
   output logic [63:6]                  frag_iova,
-  output logic                         frag_report
+  output logic                         frag_report,
+
+  // Completer ID
+  output logic [15:0]                  completer_id
 );
 
   // --------------------------------------------------------------------------
@@ -203,6 +206,7 @@ module ibr_intake
   logic [1:0] max_payload_q;
   logic       completion_boundary_q;
   logic       fault_report_q;
+  logic [15:0] completer_id_q;
 
   assign config_write = head_valid & head.config_packet;
 
@@ -219,13 +223,17 @@ module ibr_intake
       max_payload_q         <= 2'd0;
       completion_boundary_q <= 1'b0;
       fault_report_q        <= 1'b0;
+      completer_id_q        <= 16'd0;
     end
     else begin
       max_payload_q         <= head.dword1[1:0];
       completion_boundary_q <= head.dword1[4];
       fault_report_q        <= head.dword1[8];
+      completer_id_q        <= head.dword1[31:16];
     end
   end
+
+  assign completer_id = completer_id_q;
 
   // --------------------------------------------------------------------------
   // Acceptance
