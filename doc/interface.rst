@@ -412,9 +412,14 @@ another token, whether the link is up or not.
 The token advances by one at every link reset and survives a reset of either
 domain alone, so that an acknowledgement still owed for an earlier
 LINK_RESET is never taken for the current one. It returns to 0 only when both
-resets are asserted together, as at power-up, when the IOMMU is reset too.
-More than 255 link resets while one acknowledgement is still owed are not
-supported.
+resets are asserted together: core_rst_n and walker_rst_n are both low, with
+both clocks running, for at least 32 cycles of core_clk without a break, as
+at power-up. The top applies this sequence only when it resets the IOMMU too.
+Pins that are low together for fewer than 28 cycles of core_clk, in either
+order of fall and rise, are resets of each pin alone. They make one link
+reset, the token advances by one, and the IOMMU still owes every
+acknowledgement. More than 255 link resets while one acknowledgement is still
+owed are not supported.
 
 The IOMMU answers every LINK_RESET once, in order, with a LINK_RESET_ACK
 carrying its token. It sends no FILL for a WALK that it received before the
