@@ -91,7 +91,9 @@ module ibr_walker_link
 
   logic [7:0]  token_q;
 
-  assign link_up       = state_q == LINK_UP;
+  // A message taken in the first cycle of a reset would act on state that the
+  // same edge clears, so the link offers and takes nothing while in reset.
+  assign link_up       = state_q == LINK_UP & ~core_half_reset;
   assign outgoing_room = outgoing_used != 2'd2;
 
   assign ack_ready   = link_up & outgoing_room;
@@ -147,9 +149,18 @@ module ibr_walker_link
   // Link reset token
   // The token survives a reset of either domain alone, so that an
   // acknowledgement still owed for an earlier link reset is never taken for
-  // the current one. Only both resets together, as at power-up, clear it.
+  // the current one.
+  // Only both pins low together for 32 cycles, as at power-up, clear it.
+  // The count is a shift register because a counter would hold its unknown
+  // start value through a reset at power-up.
+  logic [31:0] both_reset_q;
+
   always_ff @(posedge core_clk) begin
-    if (core_reset && walker_reset_core) begin
+    both_reset_q <= {both_reset_q[30:0], core_reset & walker_reset_core};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (&both_reset_q) begin
       token_q <= 8'd0;
     end
     else if (core_half_reset && state_q != SEND_RESET) begin
