@@ -260,8 +260,8 @@ a staging buffer of two entries. A scanner then checks the slot state line by
 line and writes one descriptor for each completion into a descriptor queue of
 two entries, from which the gather reads the lines.
 
-The first completion ends at the first RCB boundary after the start address,
-unless the start lies on one, and every later completion carries MPS bytes or
+The first completion ends at the first RCB boundary after the request's
+first DW address A, unless 4A lies on one, and every later completion carries MPS bytes or
 the rest. Every completion after the first therefore starts line-aligned, and
 only the first one is shifted by the byte aligner. A completion starts only
 when every line that it would carry is either filled or faulted. Its header

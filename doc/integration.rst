@@ -33,7 +33,8 @@ core_rst_n and walker_rst_n are asynchronous and active low. Each can be
 asserted alone at any time, for at least four cycles of its own clock. Both
 the assertion and the release are taken on clock edges inside the block, and
 each pin reaches both clock domains, so both clocks must run while either
-reset is asserted.
+reset is asserted. walker_clk may stop while neither reset pin is asserted.
+Walker link traffic then waits.
 
 At power-up both pins must be asserted together, because only a reset of
 both pins at once returns the link reset token to 0 (section 5). The pins can
@@ -149,7 +150,9 @@ while it cannot take more.
 
 core_clk enters at the middle of the south edge and walker_clk at the north
 edge beside the wlk\_ pins. The two clocks are asynchronous, and the block
-needs no phase relation between them. Each tree is held within the insertion
+needs no phase relation between them. The reset rules of section 2 hold with
+core_clk and walker_clk at their periods of the Breccia-IBR Interface
+Specification, section 2. Each tree is held within the insertion
 delay limit of the Breccia-IBR Design Specification, section 9, at every
 corner. The top balances the port's neighbours against the insertion delay
 measured on the block, which is given for run 65, the layout of release 1.3,

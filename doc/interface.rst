@@ -77,8 +77,8 @@ scan_in             in    16     south  --          scan chain inputs
 scan_out            out   16     south  --          scan chain outputs
 ==================  ====  =====  =====  ==========  ==============================================
 
-In functional mode scan_en and scan_mode are 0. scan_out is driven low until
-the chains are stitched in the layout.
+In functional mode scan_en and scan_mode are 0, and scan_in is ignored.
+scan_out is driven low until the chains are stitched in the layout.
 
 3. Link Protocols
 =================
@@ -262,7 +262,7 @@ completion are consecutive among the valid beats, and valid may be low
 between them.
 
 The first completion of a request ends at the first read completion boundary
-(RCB) after the start address, unless the start lies on one. Every later
+(RCB) after the request's first DW address A, unless 4A lies on one. Every later
 completion carries max payload (MPS) bytes or the rest of the request. mps and
 rcb are those captured when the request was accepted.
 
@@ -318,7 +318,8 @@ A completion with data of N DW takes ceil(N/16) beats. Its data is packed
 from DW lane 0 of its first beat: DW i of the completion lies in lane i mod 16
 of beat i/16, with lane k in pcie_cpl_data[32k+31:32k]. pcie_cpl_dw_en[k] is 1
 for each lane that carries data, so only the last beat can have lanes
-disabled. Bytes inside a DW keep their order: byte j of a DW lies in bits
+disabled. Bytes of the first and last DW that the byte enables leave out are
+undefined. Bytes inside a DW keep their order: byte j of a DW lies in bits
 [8j+7:8j] of its lane, as in fab_rsp_data, whose lane k is DW k of the line.
 pcie_cpl_sop and pcie_cpl_eop are valid with every beat, and pcie_cpl_hdr
 with the beat that has sop set. While pcie_cpl_valid is low the other
@@ -432,7 +433,9 @@ outstanding at a walker reset are sent again with their walk IDs.
 =========
 
 Each reset can be asserted alone at any time, and is asserted for at least
-four cycles of its own clock. A reset reaches the logic of each clock domain
+four cycles of its own clock. These rules hold with core_clk and walker_clk
+at their periods of section 2. walker_clk may stop while neither reset pin
+is asserted. Walker link traffic then waits. A reset reaches the logic of each clock domain
 through a reset synchronizer followed by two plain registers, so that it
 takes effect at the third rising edge of that domain's clock after the pin
 falls. No port accepts a transfer while the logic behind it is in reset:
