@@ -14,7 +14,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include formal/formal.mk
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Entry points
@@ -28,8 +27,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make mutant-proof   proof of mutant 20 (outside CI)"
 	@echo "make synth floorplan place   layout stages"
-	@echo "make signoff   full rebuild and sign-off of the base and of ECO 1"
-	@echo "make eco1 eco1-bench signoff-eco1   ECO 1 alone, on the base's final database"
+	@echo "make signoff   full rebuild and sign-off"
 
 test: ci
 
@@ -37,11 +35,11 @@ test: ci
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks of the sign-off command with coverage, those of ECO 1 on
-# its patched copy, the flow through placement with its own stops,
-# equivalence of the placed netlist, the early sign-off of the placed layout,
-# and the project's own checks that need no routing.
-ci: ci-function ci-eco1 flow-ci equivalence-ci ci-early reset-x-rtl reset-x-netlist vt-share check-cases
+# Function checks of the sign-off command with coverage, the flow through
+# placement with its own stops, equivalence of the placed netlist, the early
+# sign-off of the placed layout, and the project's own checks that need no
+# routing.
+ci: ci-function flow-ci equivalence-ci ci-early reset-x-rtl reset-x-netlist vt-share check-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
@@ -88,13 +86,7 @@ doc/layout.png: $(FLOW_DIR)/overview.png
 model:
 	bash model/run.sh
 
-# The base first, then ECO 1 on the base's final database. Both run before
-# the target fails on either.
-signoff:
-	failed=0; \
-	$(MAKE) --no-print-directory signoff-base || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
-	exit $$failed
+signoff: signoff-base
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/ci $(BUILD)/formal $(BUILD)/eco1
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/ci $(BUILD)/formal

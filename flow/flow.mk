@@ -267,7 +267,7 @@ CHECK_SETTINGS  = CHECK_STAGE=final CHECK_CHAINS=$(FLOW_DIR)/cts/chains.txt \
 # Every level is rebuilt as needed, then sign-off and the project's own checks
 # run, which the Makefile takes from $(CHECKS_FILE). The checks run side by
 # side, CHECK_JOBS at a time, and all of them run before the target fails on
-# any. make signoff runs this for the base and then for each ECO.
+# any.
 signoff-base: $(FLOW_DIR)/final/final.gds $(FLOW_DIR)/synth/synth.v views
 	failed=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \

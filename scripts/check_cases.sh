@@ -218,21 +218,6 @@ expect scan_shift_wrong_order 1 '^scan_shift: FAIL chain list and netlist disagr
     scripts/scan_shift_sim prepare $cases/scan_shift_two_flop_chains.v $cases/scan_shift_wrong_order.chains \
     "$cases_dir/scan_shift_wrong_order"
 
-# ------------------------------------------------------------------------------
-# ECO cone selection
-# ------------------------------------------------------------------------------
-
-eco_lef=$PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef
-expect eco_cones_good 0 '^cones: 1 new registers, 1 changed registers, 2 cone cells' -- \
-    python3 eco/cones.py --patched $cases/eco_cones_patched.v --base $cases/eco_cones_base.v --lef $eco_lef \
-    --registers $cases/eco_cones_good.txt --out "$cases_dir/eco_cones_good.txt"
-expect eco_cones_unchanged 2 '^cones: FAIL cannot run: listed register b_q.* has the same fan-in as in the base' -- \
-    python3 eco/cones.py --patched $cases/eco_cones_patched.v --base $cases/eco_cones_base.v --lef $eco_lef \
-    --registers $cases/eco_cones_unchanged.txt --out "$cases_dir/eco_cones_unchanged.txt"
-expect eco_cones_unlisted 2 '^cones: FAIL cannot run: 1 new registers are not listed' -- \
-    python3 eco/cones.py --patched $cases/eco_cones_patched.v --base $cases/eco_cones_base.v --lef $eco_lef \
-    --registers $cases/eco_cones_unlisted.txt --out "$cases_dir/eco_cones_unlisted.txt"
-
 if [ "$missed" -gt 0 ]; then
     echo "check_cases: $missed cases missed"
     exit 1
