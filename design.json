@@ -59,6 +59,7 @@
       "tb/ibr_pcie_agent.sv",
       "tb/ibr_fabric_agent.sv",
       "tb/ibr_iommu_agent.sv",
+      "tb/ibr_completer_id_check.sv",
       "tb/ibr_tb.sv"
     ],
     "inc": [],
