@@ -14,19 +14,21 @@ reaches nothing inside the block, writes no file and uses no DPI.
 
 The bench is made of the files in the following table.
 
-=========================  =====================================================
-File                       Contents
-=========================  =====================================================
-tb/ibr_model_pkg.sv        reference model: header decode, fragments, cutting,
-                           completion headers and data, translation table
-tb/ibr_scoreboard_pkg.sv   scoreboard: requests, slot ownership, line reads,
-                           invalidation and fault record checks
-tb/ibr_pcie_agent.sv       request headers in, completion sink
-tb/ibr_fabric_agent.sv     line reads, credited returns, poisoned lines
-tb/ibr_iommu_agent.sv      walker link: flits, walks, fills, invalidations,
-                           link reset handshake
-tb/ibr_tb.sv               clocks, resets, the block, the runs
-=========================  =====================================================
+============================  ==================================================
+File                          Contents
+============================  ==================================================
+tb/ibr_model_pkg.sv           reference model: header decode, fragments,
+                              cutting, completion headers and data,
+                              translation table
+tb/ibr_scoreboard_pkg.sv      scoreboard: requests, slot ownership, line reads,
+                              invalidation and fault record checks
+tb/ibr_pcie_agent.sv          request headers in, completion sink
+tb/ibr_fabric_agent.sv        line reads, credited returns, poisoned lines
+tb/ibr_iommu_agent.sv         walker link: flits, walks, fills, invalidations,
+                              link reset handshake
+tb/ibr_completer_id_check.sv  completer ID of every completion (section 5.1)
+tb/ibr_tb.sv                  clocks, resets, the block, the runs
+============================  ==================================================
 
 core_clk runs at the period given by the plusarg period_ns (1.1111 ns) and
 walker_clk at 1.6667 ns. Both are rounded to the 1 ps time precision, and the
@@ -107,7 +109,9 @@ acceptance order, the exact completion stream of each memory read: headers,
 data packed from lane 0, dw_en, sop and eop, Byte Count, Lower Address, EP and
 the Completer Abort. Configuration packets set the registers that the
 following reads capture, and headers that the block must drop get no
-completion.
+completion. The model's headers carry a completer ID of 0, so the PCIe agent
+receives pcie_cpl_hdr with bits [63:48] cleared, and the completer ID is
+checked on its own (section 5.1).
 
 Where the specification allows more than one outcome, the model accepts each
 allowed outcome and nothing else. The outcomes are told apart as follows:
@@ -169,6 +173,9 @@ every walk outstanding at a walker reset sent again    section 8.5
 with its walk ID and page
 first read after core reset on the slot of a ring      section 4.3
 that starts at slot 0
+completer ID of every completion within the values     sections 5, 7.3, 10
+that the configuration packets allow, never going
+back, 0 after core reset
 pcie_hdr_ready, pcie_cpl_valid, fab_req_valid,         section 9
 fab_rsp_credit low in core reset; wlk_req_valid,
 wlk_rsp_ready low in either reset
@@ -210,7 +217,8 @@ Plusargs                 Content
 +test=sizes              22 shapes, from one DW to 4 KB, aligned and not,
                          crossing pages, 65-line and unknown headers, at every
                          MPS and RCB, with random byte enables and unused bits
-+test=config             configuration packets between reads in flight
++test=config             configuration packets between reads in flight, then
+                         the completer ID cases of section 5.1
 +test=misses             one set filled by 24 pages, misses around a fill,
                          full walk table and replay queue, faults of every
                          kind, the read at 0x3F00 with a faulting first page
@@ -255,24 +263,29 @@ single_line_gbytes_per_s          latency      single-line completions over
                                                every two cycles
 ================================  ===========  =================================
 
-5.1 ECO 1
----------
+5.1 Completer ID
+----------------
 
-ECO 1's testbench is the frozen testbench with the patch eco/tb.patch, which
-make applies to a copy under build/eco1/src together with the RTL patch. The
-reference model keeps every completer_id written since core reset and checks
-DW1[31:16] of every completion in every run. The bench cannot see a
-configuration packet leave the head of the header queue, so it takes a
-packet as accepted at any time after its transfer on pcie_hdr\_. A completion
-must carry a value between that of the last packet sent before its read and
-that of the last packet sent before its sop beat, and the values along the
-completion stream never return to an earlier one. Where the two bounds meet
-the check is exact.
+The completer ID is checked in every run by ibr_completer_id_check, which
+watches the ports beside the PCIe agent. It keeps the value of every
+configuration packet transferred on pcie_hdr\_ since the last core reset,
+with 0 as the first value, and compares bits [63:48] of pcie_cpl_hdr on the
+sop beat of every completion, CplD and Completer Abort alike.
 
-The sign-off command takes twelve runs at most, so the ECO's configuration
-keeps the twelve runs above, and the config run goes on with the completer
-ID cases after its own traffic. make eco1-bench also runs those cases alone
-as +test=completer_id, whose content the following table gives.
+The bench cannot see a configuration packet leave the head of the header
+queue, so a packet counts as accepted at any time after its transfer. A
+completion must carry the value of the last packet transferred before its
+read, or of a packet transferred after it but before the sop beat, and the
+values along the completion stream never return to an earlier one. Where
+the two bounds meet the check is exact. The read is the scoreboard's oldest
+pending request, taken at the falling core_clk edge before the sop beat,
+because a completion that ends at the beat's rising edge retires it there.
+
+Configuration packets carry random bits in DW1[31:16] in the sizes and
+config runs, and random IDs in the random runs. The sign-off command takes
+twelve runs at most, so the config run goes on with the completer ID cases
+after its own traffic. make bench also runs those cases alone as
++test=completer_id, whose content the following table gives.
 
 =======================  ======================================================
 Plusargs                 Content
@@ -288,13 +301,12 @@ Plusargs                 Content
                          keeps the ID
 =======================  ======================================================
 
-The random runs write random IDs with their configuration packets. The ID
-checks were seen to fail on copies of the patched RTL with the ID's bits
-reversed, bit 11 stuck at 0, a reset value of 0001, the ID of the previous
-completion, and release 1.3's RTL, and to pass on a copy that holds each
-request's first ID, which the Interface Specification allows. A register
-written when the packet arrives on pcie_hdr\_ rather than when it leaves the
-head of the queue is not told apart by these checks.
+The completer_id and config runs fail on copies of the RTL whose header
+carries the ID tied to 0, with two bits swapped, with its bits reversed,
+with bit 11 stuck at 0, or as it stood at the previous completion, and on a
+copy whose core reset sets the ID to 0001. A register written when the
+packet arrives on pcie_hdr\_ rather than when it leaves the head of the
+queue is not told apart by these checks.
 
 6. Coverage of the Design Reviews
 =================================
