@@ -258,14 +258,37 @@ The builder walks the requests in acceptance order and each request's slots
 in address order. It reads the header-store word once for each request into
 a staging buffer of two entries. A scanner then checks the slot state line by
 line and writes one descriptor for each completion into a descriptor queue of
-two entries, from which the gather reads the lines.
+four entries, from which the gather reads the lines.
 
 The first completion ends at the first RCB boundary after the request's
-first DW address A, unless 4A lies on one, and every later completion carries MPS bytes or
-the rest. Every completion after the first therefore starts line-aligned, and
-only the first one is shifted by the byte aligner. A completion starts only
-when every line that it would carry is either filled or faulted. Its header
-then already knows where a fault cuts the request and whether to set EP.
+first DW address A, unless 4A lies on one, and every later completion
+carries MPS bytes or the rest. Every completion after the first therefore
+starts line-aligned, and only the first one is shifted by the byte aligner. A
+completion starts only when every line that it would carry is either filled
+or faulted. Its header then already knows where a fault cuts the request and
+whether to set EP.
+
+A shifted completion of two lines or more passes its lines through the carry
+register of the aligner, so each beat joins the end of one line with the
+start of the next, one read behind. When its last line holds no data for a
+beat of its own, the last beat comes from the carry register alone, and the
+gather sends it with the first read of the next descriptor, whose lines then
+pass through the carry register as well. A shifted completion of one line is
+rotated in the aligner and needs no carry. Every operation of the gather
+therefore reads one line and sends at most one beat, and the stream loses no
+cycle at a completion boundary. The descriptor queue holds four entries, so
+that the next descriptor is in place when a last beat reads ahead.
+
+The intake holds completer_id (Breccia-IBR Interface Specification, section
+5) in sixteen registers beside mps, rcb and fault_report, on the same clock
+gate, enabled by a configuration packet leaving the head of the header queue.
+The aligner places completer_id in DW1[31:16] of the header that the output
+header register loads with each sop beat. With a ready latency of two
+cycles, a beat in the output register always leaves in the cycle after it is
+loaded, so the header carries completer_id as it stands at that edge. A
+configuration packet leaves the head at least seven edges before any sop of
+a read behind it can be loaded, so such a read always carries the new
+value.
 
 3.5 Rate
 --------
@@ -493,8 +516,13 @@ the rest of it.
 The link reset token (Breccia-IBR Interface Specification, sections 8.1 and
 8.5) is an 8-bit register in the core half of ibr_walker_link. It advances by
 one at every link reset and is cleared only when both resets are asserted
-together. Every LINK_RESET_ACK with another token is discarded, whether the
-link is up or not. The token was added after the message model found a stale
+together, which the link takes as both synchronized resets high for 32
+consecutive core_clk cycles. A 32-bit shift register of that condition counts
+them, because a counter would keep its unknown power-up value through the
+reset. Every LINK_RESET_ACK with another token is discarded, whether the
+link is up or not. While either reset is high in the core domain, the link
+offers no message and takes none, so a message at the head when a reset
+arrives is discarded with the others and never acted on. The token was added after the message model found a stale
 LINK_RESET_ACK taken for the current one after walker resets in quick
 succession (Breccia-IBR Protocol Models, section 5).
 
@@ -1227,8 +1255,8 @@ latency       header to fab_req_valid of a hitting fragment on an idle block
               (section 3.2), and the rate of single-line reads (section 3.5)
 sizes         reads of every length and alignment, 3DW and 4DW headers, page
               crossings, dropped headers, at every MPS and RCB
-config        configuration packets with reads in flight, and in ECO 1's
-              patched testbench the completer ID cases after them
+config        configuration packets with reads in flight, then the completer ID
+              cases
 misses        misses, walk merging, fills of both ways of one row, misses around a
               fill, fault fills, pages without read permission, a faulting first
               page of a page-crossing read under long fabric latency
@@ -1271,136 +1299,3 @@ been run on the RTL and on the synthesized and placed netlists, and passes.
 The first synthesis and placement counts are given in section 6. Measured
 figures in this document name the run that gave them, and the others are
 plan figures or estimates.
-
-12. ECO 1: Completer ID Register
-================================
-
-ECO 1 adds the completer_id register (Breccia-IBR Interface Specification,
-sections 5, 7.3 and 10) to the routed database of release 1.3 after RTL
-freeze. The frozen design's RTL, testbench, constraints and layout stages
-stay as they are, so that make still rebuilds release 1.3's database, and
-the change is a patch in eco/ that make applies to a copy under build/.
-
-12.1 Logic
-----------
-
-The intake holds completer_id in sixteen registers beside mps, rcb and
-fault_report, on the same clock gate, which is enabled by a configuration
-packet leaving the head of the header queue. They load DW1[31:16] of the
-head entry and are cleared by core reset through the gate's force input, as
-the other configuration registers are. A new sixteen-bit connection takes
-completer_id from the intake to the completion aligner, where it fills
-DW1[31:16] of the header that the output header register loads with each sop
-beat. With a ready latency of two cycles, a beat in the output register
-always leaves in the cycle after it is loaded, so the header carries
-completer_id as it stands at that edge. A configuration packet leaves the
-head at least seven edges before any sop of a read behind it can be loaded,
-so such a read always carries the new value.
-
-The sixteen output header registers of DW1[31:16] exist in release 1.3 with
-a constant input. The ECO gives them a new input and adds the sixteen
-completer_id registers with their input logic. No other register changes,
-and no port, pin, throughput or latency changes.
-
-12.2 Netlist Change
--------------------
-
-The patched copy is synthesized with release 1.3's synthesis script and
-settings. The registers that the ECO changes are named in a list
-(eco/registers.txt): the sixteen new completer_id registers and the sixteen
-output header registers. The stage stops unless the new registers of the
-patched netlist are exactly those listed, every register of the base is in
-the patched netlist, and each listed register's fan-in differs from the
-base's. Registers are not picked by comparing the two netlists' structure,
-because a fresh synthesis restructures logic elsewhere (66 other registers
-differ in the registers that their fan-in reaches, with the same function),
-and the database carries repair buffers that a fresh synthesis lacks. The
-equivalence check of the final netlist with the patched netlist decides the
-rest.
-
-For each listed register the stage copies the fan-in cone from the patched
-netlist into the database, down to the registers and clock gates where the
-cone meets the frozen design, and connects it there to the database's own
-nets. A new register becomes the scan flop that the scan stage uses for
-every register. A cell that the change leaves without a load is removed, and
-the removed cells are listed.
-
-12.3 Placement, Routing and Repair
-----------------------------------
-
-Release 1.3 carries no spare cells, so the ECO adds cells on all layers.
-The new registers are placed in a block of four by four beside their clock
-gate, so that their clock wire is as short as the other sinks'. Each other
-new cell is put at the centre of the pins that it connects. The fill cells
-within 3 um and one row of each new cell are removed, every other cell is
-locked, and detailed placement legalizes the new cells alone, with the
-placement padding of the manufacturability rules. The nets whose pins
-changed lose their wires and are routed again by incremental global and
-detailed routing.
-
-The routed change is then extracted and timed in both modes at SS and FF,
-and repaired in up to three passes. Each pass may change only the new cells
-and the nets that the ECO touched, the data and scan inputs of the
-registers whose clock gate took new sinks included. The base's cells and
-every other net are held, and clock nets are never repaired. The repair
-cells are legalized as above and routed incrementally, and the next pass
-times the result on new extraction. The fill goes back into the sites left
-free at the end. The stage saves its database as a stage of its own, and
-the views, the picture and sign-off read it.
-
-12.4 Scan and Clock
--------------------
-
-The sixteen chains end at 10 chains of 641 flops and 6 of 640, so every
-chain of 639 takes one new flop first, and then a chain of 639 may take a
-second and a chain of 640 one. A new flop
-enters a chain between two core_clk flops, the one before clocked no earlier
-than the new flop and the one after no later, as the tree stage orders
-them (section 5.6). The configuration gate's leaf is among the earliest of
-the tree at FF (about 180 ps), so several chains have no such place, and
-there the flop before may be up to 5 ps earlier or the flop after up to
-5 ps later. Each ps over counts as 20 um of scan wire, and each flop takes
-the cheapest place that is left. Chain ends are not used, because the scan
-ports carry a budget in the functional mode as well. The new scan wires run
-to the chains' own regions and are up to about 500 um long, and repair
-buffers them where they break a slew or capacitance limit. The chain list
-that the scan shift simulation reads is written again by the ECO stage,
-with each insertion and its arrivals in scan_insertions.rpt, and the stage
-stops when a chain would end short of the others. The floorplan check
-traces the sixteen chains on the ECO's final DEF, through the lockup latch
-of chain 15, and holds their lengths within one flop.
-
-The new registers hang eight on the configuration gate and eight on its
-copy on the same leaf, which drove one register each in release 1.3. The
-tree's cells stay in place and unchanged, and the new sinks are the only
-change to it, which the frozen comparison lists with its reason.
-
-12.5 Timing
------------
-
-completer_id is quasi-static, but it is timed as every other register, with
-no exception on it or on pcie_cpl_hdr. The new paths are the head entry to
-completer_id, the header's mux and the reset gate, and completer_id to the
-output header register near the west edge. The sixteen new sinks load the
-two gates, which delays their existing registers (mps, rcb) by a few ps, so
-their data and scan inputs are open to hold repair as well.
-
-12.6 Frozen Comparison
-----------------------
-
-The ECO's sign-off configuration has the same locked limits as the base,
-reads the ECO stage's files, and proves the ECO netlist equal to the patched
-copy resynthesized. Its frozen table starts from release 1.3's final DEF and
-keeps the ports, pins, pin order, outline, placement and clock tree, with
-the new registers and the freed constant drivers excepted for the reason
-given in the configuration. The check does not count fill cells. Its own targets are given in
-the following table.
-
-===============  ================================================================
-Figure           Target
-===============  ================================================================
-cells_moved      0
-cells_added      at most 200
-cells_removed    only the cells that the change frees, each listed
-nets_rerouted    recorded
-===============  ================================================================

@@ -36,12 +36,13 @@ each pin reaches both clock domains, so both clocks must run while either
 reset is asserted. walker_clk may stop while neither reset pin is asserted.
 Walker link traffic then waits.
 
-At power-up both pins must be asserted together, because only a reset of
-both pins at once returns the link reset token to 0 (section 5). The pins can
+At power-up both pins must be held low together, with both clocks running,
+for at least 32 cycles of core_clk, because only that sequence returns the
+link reset token to 0 (section 5). The top applies it only when it resets the
+IOMMU too. Pins that are low together for fewer than 28 cycles of core_clk,
+in either order of fall and rise, are resets of each pin alone. The pins can
 be released in either order. The walker link stays in reset until both have
-been released, and then performs its handshake. The testbench lowers and
-releases the two pins at the same instant, so resets that overlap only in
-part have not been simulated.
+been released, and then performs its handshake.
 
 The PCIe controller and the port's fabric agent are reset with core_rst_n.
 This has the following consequences, on which the block relies:
@@ -117,8 +118,9 @@ its decoder.
 When the link leaves reset, the block sends LINK_RESET with its link reset
 token and waits for the LINK_RESET_ACK that carries the same token before any
 other message. The token advances at every link reset and survives a reset of
-either pin alone. It returns to 0 only when both resets are asserted together,
-as at power-up, when the IOMMU is reset too (Breccia-IBR Interface
+either pin alone. It returns to 0 only when both pins are held low together
+for at least 32 cycles of core_clk, as at power-up, which the top applies
+only when it resets the IOMMU too (section 2, and Breccia-IBR Interface
 Specification, section 8.5). The token is 8 bits wide, so more than 255 link
 resets while one acknowledgement is still owed are not supported. The
 IOMMU's side of the handshake is as follows:
@@ -450,15 +452,10 @@ both scripts on the bad inputs in ``tests/cases``.
 8. Hand-off Views
 =================
 
-The views of release 1.4 are built from the database of ECO 1, which adds
-the completer_id register (Breccia-IBR Interface Specification, section 5)
-to release 1.3's routed block. ``make eco1-views`` builds them into
-``build/eco1/flow/views``, and ``make views`` builds the same set for the
-base into ``build/flow/views``. The ports and pins are those of release 1.3,
-and DW1[31:16] of pcie_cpl_hdr now carries completer_id where release 1.3
-drove 0. The block carries no spare cells, so a later functional change
-adds cells on all layers, as ECO 1 did. The views are rebuilt for every
-layout and are not kept in the repository.
+``make views`` builds the views from the final database of the layout into
+``build/flow/views``. The block carries no spare cells, so a later functional
+change adds cells on all layers. The views are rebuilt for every layout and
+are not kept in the repository, as the following table gives.
 
 =======  ==========================  ===================================================
 View     File                        Content

@@ -193,15 +193,13 @@ Register       DW1 bits  Reset     Meaning
 mps            1:0       0         max payload: 0 = 128 B, 1 = 256 B, 2 = 512 B, 3 = 512 B
 rcb            4         0         read completion boundary: 0 = 64 B, 1 = 128 B
 fault_report   8         0         send a fault record for each faulted request
-completer_id   31:16     0         Completer ID of every completion (ECO 1)
+completer_id   31:16     0         Completer ID of every completion
 =============  ========  ========  ============================================
 
-completer_id is added by ECO 1 and is not captured at acceptance. Each
-completion, CplD and Completer Abort alike, carries the value that
-completer_id holds at the clock edge after which its sop beat is offered on
-pcie_cpl\_ (pcie_cpl_valid high with pcie_cpl_sop), and the beat leaves in
-that cycle (section 3.2). A configuration packet with DW1[31:16] = 0 leaves
-completions as they were before ECO 1.
+completer_id is not captured at acceptance. Each completion, CplD and
+Completer Abort alike, carries the value that completer_id holds at the clock
+edge after which its sop beat is offered on pcie_cpl\_ (pcie_cpl_valid high
+with pcie_cpl_sop), and the beat leaves in that cycle (section 3.2).
 
 Seen at the ports, the values follow the configuration packets in their
 order on pcie_hdr\_ and never return to an earlier one along the completion
@@ -303,7 +301,7 @@ DW0    18      Attr[2], from the request
 DW0    14      EP: 1 if any line that the completion carries returned with fab_rsp_err
 DW0    13:12   Attr[1:0], from the request
 DW0    9:0     Length in DW of the data; 0 for Completer Abort
-DW1    31:16   Completer ID: completer_id (section 5, ECO 1)
+DW1    31:16   Completer ID: completer_id (section 5)
 DW1    15:13   Status: 3'b000 successful, 3'b100 Completer Abort
 DW1    11:0    Byte Count (section 7.2)
 DW2    31:16   Requester ID, from the request
@@ -482,7 +480,7 @@ invalidation of a page cached in two ways      not possible, because at most one
 return to a bank that the gather is reading    the return waits in the return buffer, and the order of writes is free
 header store write against read                the write goes first and the read waits a cycle
 configuration packet with reads in flight      reads already accepted keep the mps, rcb and fault_report that they captured
-completer_id written with reads outstanding    old, new or later value in each completion, never going back (ECO 1)
+completer_id written with reads outstanding    old, new or later value in each completion, never going back
 two reads of one address                       independent, with completions in acceptance order
 core reset in mid-traffic                      section 9, and the first header after it is accepted normally
 walker reset in mid-traffic                    section 9, and waiting fragments complete after the link handshake
