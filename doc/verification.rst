@@ -31,8 +31,8 @@ tb/ibr_tb.sv               clocks, resets, the block, the runs
 core_clk runs at the period given by the plusarg period_ns (1.1111 ns) and
 walker_clk at 1.6667 ns. Both are rounded to the 1 ps time precision, and the
 walker clock starts at a phase drawn from the seed. Both resets fall just
-after time zero in every run and are held low for more than ten cycles of each
-clock.
+after time zero in every run and are held low together for 40 cycles of
+core_clk, past the 32 cycles that clear the link reset token.
 
 All random choices come from the bench's own generator, one draw at a time, so
 that a seed gives the same run in every simulator.
@@ -96,8 +96,15 @@ behind it before the current one. After an acknowledgement that the block
 must discard, the agent sends nothing for 40 walker_clk cycles, which leaves
 a block that wrongly took it time to send a message that gives it away. The
 agent can also send an acknowledgement with another token while the link is
-up. When both resets are low together the IOMMU counts as reset too, and the
-agent drops the acknowledgements it still owes.
+up.
+
+The IOMMU counts as reset only when both reset pins have been low together for
+32 cycles of core_clk (35.6 ns). The agent then expects the token of the next
+LINK_RESET to be 0 and drops the acknowledgements that it still owes. Pins low
+together for less than that make one link reset like any other, so the agent
+keeps every acknowledgement that it owes and expects the token to advance by
+one. Between 28 and 32 cycles the block may take either view, and an overlap
+of that length fails the run.
 
 3. Reference Model
 ==================
@@ -164,7 +171,7 @@ LINK_RESET_ACK with its token, no acknowledgement of
 an INV from before the reset
 LINK_RESET only after a reset, its token one more      section 8.5
 (mod 256) than the last for each link reset since,
-or 0 after both resets together
+or 0 after both pins low together for 32 cycles
 every walk outstanding at a walker reset sent again    section 8.5
 with its walk ID and page
 first read after core reset on the slot of a ring      section 4.3
@@ -227,7 +234,7 @@ Plusargs                 Content
 +test=core_reset         three core resets in mid-traffic, a header in the
                          first cycle after each, a second core reset during
                          the link handshake with the first LINK_RESET
-                         answered late, both resets together
+                         answered late, both resets together for 40 cycles
 +test=walker_reset       walker resets with INVs and acknowledgements queued,
                          fills in flight, messages cut both ways, a flit
                          offered in the first cycle after the reset, three
