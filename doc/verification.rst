@@ -106,6 +106,10 @@ keeps every acknowledgement that it owes and expects the token to advance by
 one. Between 28 and 32 cycles the block may take either view, and an overlap
 of that length fails the run.
 
+A WALK whose walk ID still has a FILL owed is flagged, and the agent sends
+that FILL all the same, so that a block that takes it for the new walk also
+shows on fab_req\_.
+
 3. Reference Model
 ==================
 
@@ -121,7 +125,11 @@ allowed outcome and nothing else. The outcomes are told apart as follows:
 
 - The physical page of a line read names the translation version used. The
   version must belong to the fragment's requester ID and page, must allow
-  reads, and must not have been withdrawn by an INV_ACK before the read.
+  reads, and must not have been withdrawn by an INV_ACK before the read. It
+  must also have reached the block in a FILL that was completed on wlk_rsp\_
+  outside a link reset handshake. The testbench top finds the fragment from
+  the slot of the read, so a read through another page's translation is
+  reported with both pages.
 - A fragment may fault only through a version without read permission that
   was live after the request was taken, or through a fault FILL sent after
   the request was taken. The completions of a request must match the cutting
@@ -159,7 +167,8 @@ INV_ACK in INV order, only after every read of the     section 8.4
 page shown before the INV has returned, and with no
 read through the withdrawn version outstanding
 at most one walk outstanding per page; a walk ID is    section 8.2
-reused only after its FILL
+reused only after its FILL; every read uses a
+translation delivered by a FILL for its own page
 a stale walk is sent again with its ID and page        section 8.4
 one FAULT record per faulted request with              section 8.3
 fault_report set, none for others, except where a
@@ -235,7 +244,8 @@ Plusargs                 Content
                          first cycle after each, a second core reset during
                          the link handshake with the first LINK_RESET
                          answered late, both resets together for 40 cycles
-+test=walker_reset       walker resets with INVs and acknowledgements queued,
++test=walker_reset       the FILLs at the reset edge of fill_at_reset, then
+                         walker resets with INVs and acknowledgements queued,
                          fills in flight, messages cut both ways, a flit
                          offered in the first cycle after the reset, three
                          back-to-back resets with six walks outstanding and a
@@ -245,6 +255,31 @@ Plusargs                 Content
                          errors and back-pressure in four phases
 +test=random +seed=2     as seed 1, with one walker reset and one core reset
 =======================  ======================================================
+
+make bench also runs the bench with the plusargs of the following table.
+fill_at_reset is the first part of walker_reset, and ends after the steps
+that the table gives.
+
+=======================  ======================================================
+Plusargs                 Content
+=======================  ======================================================
++test=fill_at_reset      walker_rst_n falling 0 to 7 walker_clk cycles after
+                         the last flit of a FILL that 128 fragments wait on,
+                         in 22 steps of a third of a cycle (half a core_clk
+                         cycle); 12 trials of FILLs waiting behind an INV
+                         that a held read blocks, with a walker reset one
+                         core_clk cycle later in each trial among the FILLs
+                         taken back to back, replays stalled on fab_req\_,
+                         the walks sent again answered 600 walker_clk cycles
+                         late and reads of other pages asking for walk IDs
+=======================  ======================================================
+
+A FILL that reaches the message head in the cycle in which a walker reset
+acts may complete its walk or be discarded, and neither is seen at the ports.
+The bench checks the consequences of a FILL that does both: a second walk of
+the page, a walk ID given out while its FILL is owed, and a read through a
+translation that was not delivered for its page. The step of a third of a
+walker_clk cycle relies on the rated clock periods, whose ratio is 3 to 2.
 
 The runs print the figures in the following table.
 
