@@ -240,10 +240,11 @@ Plusargs                 Content
                          fault point, random errors
 +test=backpressure       random ready on all three output links, stalls,
                          random fabric and walker latency, header gaps
-+test=core_reset         three core resets in mid-traffic, a header in the
-                         first cycle after each, a second core reset during
-                         the link handshake with the first LINK_RESET
-                         answered late, both resets together for 40 cycles
++test=core_reset         the partial overlaps of reset_overlap, then three
+                         core resets in mid-traffic, a header in the first
+                         cycle after each, a second core reset during the
+                         link handshake with the first LINK_RESET answered
+                         late, both resets together for 40 cycles
 +test=walker_reset       the FILLs at the reset edge of fill_at_reset, then
                          walker resets with INVs and acknowledgements queued,
                          fills in flight, messages cut both ways, a flit
@@ -257,8 +258,8 @@ Plusargs                 Content
 =======================  ======================================================
 
 make bench also runs the bench with the plusargs of the following table.
-fill_at_reset is the first part of walker_reset, and ends after the steps
-that the table gives.
+fill_at_reset is the first part of walker_reset, and reset_overlap the first
+part of core_reset. Each ends after the steps that the table gives.
 
 =======================  ======================================================
 Plusargs                 Content
@@ -272,6 +273,14 @@ Plusargs                 Content
                          taken back to back, replays stalled on fab_req\_,
                          the walks sent again answered 600 walker_clk cycles
                          late and reads of other pages asking for walk IDs
++test=reset_overlap      three rounds of partial overlaps of the two resets,
+                         staggered in both orders and nested, up to 22.5
+                         core_clk cycles together: one answered at once, then
+                         two with both acknowledgements owed and a read that
+                         needs a walk, the older acknowledgement sent 300
+                         walker_clk cycles ahead of the current one; then
+                         both pins low together for 40.5 core_clk cycles,
+                         staggered, with one acknowledgement owed
 =======================  ======================================================
 
 A FILL that reaches the message head in the cycle in which a walker reset
@@ -391,9 +400,7 @@ idle cycles are not checked, only that they are known.
 
 A second reset is applied only after the LINK_RESET of the first has reached
 the agent. A reset that comes before that LINK_RESET leaves, and so advances
-the token past a LINK_RESET never sent, is not run. Both resets together are
-lowered at the same instant and released together, so partly overlapping
-resets are not run either.
+the token past a LINK_RESET never sent, is not run.
 
 8. Code Coverage and Mutants
 ============================
