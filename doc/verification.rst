@@ -33,8 +33,8 @@ tb/ibr_tb.sv                  clocks, resets, the block, the runs
 core_clk runs at the period given by the plusarg period_ns (1.1111 ns) and
 walker_clk at 1.6667 ns. Both are rounded to the 1 ps time precision, and the
 walker clock starts at a phase drawn from the seed. Both resets fall just
-after time zero in every run and are held low for more than ten cycles of each
-clock.
+after time zero in every run and are held low together for 40 cycles of
+core_clk, past the 32 cycles that clear the link reset token.
 
 All random choices come from the bench's own generator, one draw at a time, so
 that a seed gives the same run in every simulator.
@@ -98,8 +98,19 @@ behind it before the current one. After an acknowledgement that the block
 must discard, the agent sends nothing for 40 walker_clk cycles, which leaves
 a block that wrongly took it time to send a message that gives it away. The
 agent can also send an acknowledgement with another token while the link is
-up. When both resets are low together the IOMMU counts as reset too, and the
-agent drops the acknowledgements it still owes.
+up.
+
+The IOMMU counts as reset only when both reset pins have been low together for
+32 cycles of core_clk (35.6 ns). The agent then expects the token of the next
+LINK_RESET to be 0 and drops the acknowledgements that it still owes. Pins low
+together for less than that make one link reset like any other, so the agent
+keeps every acknowledgement that it owes and expects the token to advance by
+one. Between 28 and 32 cycles the block may take either view, and an overlap
+of that length fails the run.
+
+A WALK whose walk ID still has a FILL owed is flagged, and the agent sends
+that FILL all the same, so that a block that takes it for the new walk also
+shows on fab_req\_.
 
 3. Reference Model
 ==================
@@ -118,7 +129,11 @@ allowed outcome and nothing else. The outcomes are told apart as follows:
 
 - The physical page of a line read names the translation version used. The
   version must belong to the fragment's requester ID and page, must allow
-  reads, and must not have been withdrawn by an INV_ACK before the read.
+  reads, and must not have been withdrawn by an INV_ACK before the read. It
+  must also have reached the block in a FILL that was completed on wlk_rsp\_
+  outside a link reset handshake. The testbench top finds the fragment from
+  the slot of the read, so a read through another page's translation is
+  reported with both pages.
 - A fragment may fault only through a version without read permission that
   was live after the request was taken, or through a fault FILL sent after
   the request was taken. The completions of a request must match the cutting
@@ -156,7 +171,8 @@ INV_ACK in INV order, only after every read of the     section 8.4
 page shown before the INV has returned, and with no
 read through the withdrawn version outstanding
 at most one walk outstanding per page; a walk ID is    section 8.2
-reused only after its FILL
+reused only after its FILL; every read uses a
+translation delivered by a FILL for its own page
 a stale walk is sent again with its ID and page        section 8.4
 one FAULT record per faulted request with              section 8.3
 fault_report set, none for others, except where a
@@ -168,7 +184,7 @@ LINK_RESET_ACK with its token, no acknowledgement of
 an INV from before the reset
 LINK_RESET only after a reset, its token one more      section 8.5
 (mod 256) than the last for each link reset since,
-or 0 after both resets together
+or 0 after both pins low together for 32 cycles
 every walk outstanding at a walker reset sent again    section 8.5
 with its walk ID and page
 first read after core reset on the slot of a ring      section 4.3
@@ -232,11 +248,13 @@ Plusargs                 Content
                          fault point, random errors
 +test=backpressure       random ready on all three output links, stalls,
                          random fabric and walker latency, header gaps
-+test=core_reset         three core resets in mid-traffic, a header in the
-                         first cycle after each, a second core reset during
-                         the link handshake with the first LINK_RESET
-                         answered late, both resets together
-+test=walker_reset       walker resets with INVs and acknowledgements queued,
++test=core_reset         the partial overlaps of reset_overlap, then three
+                         core resets in mid-traffic, a header in the first
+                         cycle after each, a second core reset during the
+                         link handshake with the first LINK_RESET answered
+                         late, both resets together for 40 cycles
++test=walker_reset       the FILLs at the reset edge of fill_at_reset, then
+                         walker resets with INVs and acknowledgements queued,
                          fills in flight, messages cut both ways, a flit
                          offered in the first cycle after the reset, three
                          back-to-back resets with six walks outstanding and a
@@ -246,6 +264,39 @@ Plusargs                 Content
                          errors and back-pressure in four phases
 +test=random +seed=2     as seed 1, with one walker reset and one core reset
 =======================  ======================================================
+
+make bench also runs the bench with the plusargs of the following table.
+fill_at_reset is the first part of walker_reset, and reset_overlap the first
+part of core_reset. Each ends after the steps that the table gives.
+
+=======================  ======================================================
+Plusargs                 Content
+=======================  ======================================================
++test=fill_at_reset      walker_rst_n falling 0 to 7 walker_clk cycles after
+                         the last flit of a FILL that 128 fragments wait on,
+                         in 22 steps of a third of a cycle (half a core_clk
+                         cycle); 12 trials of FILLs waiting behind an INV
+                         that a held read blocks, with a walker reset one
+                         core_clk cycle later in each trial among the FILLs
+                         taken back to back, replays stalled on fab_req\_,
+                         the walks sent again answered 600 walker_clk cycles
+                         late and reads of other pages asking for walk IDs
++test=reset_overlap      three rounds of partial overlaps of the two resets,
+                         staggered in both orders and nested, up to 22.5
+                         core_clk cycles together: one answered at once, then
+                         two with both acknowledgements owed and a read that
+                         needs a walk, the older acknowledgement sent 300
+                         walker_clk cycles ahead of the current one; then
+                         both pins low together for 40.5 core_clk cycles,
+                         staggered, with one acknowledgement owed
+=======================  ======================================================
+
+A FILL that reaches the message head in the cycle in which a walker reset
+acts may complete its walk or be discarded, and neither is seen at the ports.
+The bench checks the consequences of a FILL that does both: a second walk of
+the page, a walk ID given out while its FILL is owed, and a read through a
+translation that was not delivered for its page. The step of a third of a
+walker_clk cycle relies on the rated clock periods, whose ratio is 3 to 2.
 
 The runs print the figures in the following table.
 
@@ -361,9 +412,7 @@ idle cycles are not checked, only that they are known.
 
 A second reset is applied only after the LINK_RESET of the first has reached
 the agent. A reset that comes before that LINK_RESET leaves, and so advances
-the token past a LINK_RESET never sent, is not run. Both resets together are
-lowered at the same instant and released together, so partly overlapping
-resets are not run either.
+the token past a LINK_RESET never sent, is not run.
 
 8. Code Coverage and Mutants
 ============================
