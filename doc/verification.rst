@@ -206,7 +206,8 @@ Plusargs                 Content
                          single-line reads two cycles apart at 300 cycles of
                          fabric latency, which hold all NUM_REQ request IDs
                          at once (checked at the peak of reads outstanding)
-                         and take each ID again as it is released
+                         and take each ID again as it is released; the rate
+                         steps of section 5.1
 +test=sizes              22 shapes, from one DW to 4 KB, aligned and not,
                          crossing pages, 65-line and unknown headers, at every
                          MPS and RCB, with random byte enables and unused bits
@@ -255,7 +256,70 @@ single_line_gbytes_per_s          latency      single-line completions over
                                                every two cycles
 ================================  ===========  =================================
 
-5.1 ECO 1
+5.1 Completion rate
+-------------------
+
+The rate steps check that the block issues one fragment and sends one
+completion beat per cycle for reads of two lines and more (Breccia-IBR
+Interface Specification, section 11). The sign-off command takes twelve runs
+at most, so the steps end the latency run, and make bench also runs them alone
+as +test=rate. Every read hits one cached page, both ready inputs are held
+high, the walker link is idle, and the fabric returns each line 40 cycles
+after its read, in order.
+
+The reads of a shape are offered back to back, and the shapes follow one
+another without a pause. The shapes are given in the following table. The
+first three are run at each of the six settings of MPS (128, 256 and 512
+bytes) and RCB (64 and 128 bytes), so they make 144 shapes.
+
+==================  ================================================  ================
+Shape               Reads                                             MPS and RCB
+==================  ================================================  ================
+at line 0           2 to 9 lines from line 0 of the page              every setting
+at random lines     2 to 9 whole lines from a random line             every setting
+inside a line       2 to 9 lines from a random DW (1 to 15) of a      every setting
+                    random line, with a random length
+at DW 8             64 DW from DW 8 of a random line, which are       512, 64
+                    5 lines and completions of 8 and 56 DW
+odd and even lines  32 DW from a random line                          512, 128
+==================  ================================================  ================
+
+Each shape is measured over one window of 200 cycles, or 1,000 cycles for the
+last two. The window opens once the beats of the shape's first 64 lines have
+left on pcie_cpl\_, when every earlier read has completed and the request IDs
+in use belong to the shape. Reads of the shape are offered until the window
+closes. The bench counts the cycles of the window with fab_req_valid high and
+those with pcie_cpl_valid high, and the checks are given in the following
+table.
+
+==========================================  ====================================
+Count                                       Must reach
+==========================================  ====================================
+fragments, every shape                      the window's length
+beats, shapes whose every read has as       the window's length less one
+many beats as lines
+==========================================  ====================================
+
+A beat that starts inside a line needs the next line as well. A completion
+path that runs right behind the returns can therefore lose one cycle once, to
+build a line of slack that it then keeps, and the beat count allows for that
+one cycle. One lost cycle per read takes at least 20 beats off a window of 200
+cycles, because no read has more than nine lines. A read that starts inside
+an even line at RCB 128 and ends before the next 128-byte boundary is one
+completion with fewer beats than lines. The beat rates of the two-line shapes
+inside a line at RCB 128 are therefore printed in parentheses and not held.
+
+A completion path that falls behind slows fab_req\_ only once its reads hold
+every request ID. Since the shapes run without a pause, the IDs stay held from
+one shape into the next, and the fragment counts of the shapes after the first
+slow one show the steady rate. Before then only the beat count shows a slow
+completion path.
+
+The run prints one SUMMARY line for each setting and start, with the rates of
+2 to 9 lines in order, and one for each of the last two shapes. Every shape
+below its rate is reported at the end of the steps.
+
+5.2 ECO 1
 ---------
 
 ECO 1's testbench is the frozen testbench with the patch eco/tb.patch, which
@@ -346,6 +410,10 @@ walker reset, and that the walk table fills to NUM_WALKS. pcie_cpl_hdr is
 compared on the beat with sop only, where the specification makes it valid.
 The values of the data lanes of a Completer Abort and of the data buses in
 idle cycles are not checked, only that they are known.
+
+The rate steps hold the rates of hits only, at 40 cycles of fabric latency with
+every ready input high. Full rate up to 496 cycles of fabric latency is
+checked by the workload run, for 512-byte reads at MPS 512 alone.
 
 A second reset is applied only after the LINK_RESET of the first has reached
 the agent. A reset that comes before that LINK_RESET leaves, and so advances
