@@ -1252,7 +1252,9 @@ workload      512-byte reads that hit, MPS 512, 496 cycles of fabric latency. It
               prints the throughput over its steady-state window (section 3.5)
               and gives the activity for power.
 latency       header to fab_req_valid of a hitting fragment on an idle block
-              (section 3.2), and the rate of single-line reads (section 3.5)
+              (section 3.2), the rate of single-line reads (section 3.5), and
+              one fragment and one beat per cycle for reads of two to nine
+              lines from every start, at every MPS and RCB (section 3.4)
 sizes         reads of every length and alignment, 3DW and 4DW headers, page
               crossings, dropped headers, at every MPS and RCB
 config        configuration packets with reads in flight, then the completer ID
@@ -1265,9 +1267,11 @@ invalidate    invalidations in mid-request at RCB 64 and 128, under fabric
               the fabric
 poison        fab_rsp_err on the first, a middle and the last line of a completion
 backpressure  ready low on every output link and gaps on every input link
-core_reset    core reset alone in mid-traffic, then an access in the first cycle
-              after it ends
-walker_reset  walker reset alone in mid-traffic and in mid-message, then an access
+core_reset    partial overlaps of the two resets with acknowledgements owed,
+              then core reset alone in mid-traffic and an access in the first
+              cycle after it ends
+walker_reset  FILLs taken as a walker reset arrives, then walker reset alone in
+              mid-traffic and in mid-message, then an access
               in the first cycle after it ends, and link resets in quick
               succession with stale acknowledgements
 random        a random mix of all of the above, with seeds 1 and 2
