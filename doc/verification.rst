@@ -442,6 +442,11 @@ Number  Mutant                                          Outcome
 22      bit 2 of the taken-ID compare constant          test gap, caught by the
         inverted in u_tracker.unavailable               latency run since its ID
                                                         reuse phase
+93      u_cpl.u_gather.issue stuck at 0 in the term of  slot ring timing beyond
+        release_valid that frees a slot as it is read   the specified bounds only,
+                                                        by measurement
+98      carried & want_read stuck at 1 in the op_carry  changes no output, by
+        register of u_cpl.u_gather                      reasoning
 ======  ==============================================  ===========================
 
 Mutant 6 opens the clock gate of set 45 on some cycles in which no register
@@ -525,3 +530,73 @@ entry holds the same word in both macros whether it is valid or not. The
 proof must find the mutant's write into the entry freed by a read, as a
 counterexample from reset. A proof that ends undecided, times out or cannot
 run fails the target as well.
+
+Mutant 93 drops the term of release_valid that frees a slot in the cycle of
+its gather read, so every slot leaves through release_owed_q one cycle later.
+As long as the gather issues the same operations, the stream of releases is
+the RTL's delayed by exactly one cycle. The tracker counts each slot free a cycle
+later, which reaches the ports only where the slot ring holds back the next
+fragment.
+
+The mutation was applied to a copy of the RTL in the build folder, with its
+modules renamed and its assertions kept. The copy ran beside the RTL in the
+testbench on the same inputs, and every output of the two was compared in
+every cycle. All fifteen runs of make bench passed on the copy, and thirteen
+gave the RTL's outputs. In the misses run and random seed 1 the slot ring
+fills, and the mutant then shows fragments on fab_req\_ one cycle late.
+
+The workload run was also repeated with the read size, offset, MPS, RCB and
+fabric latency set by plusargs, every lookup hitting and both ready inputs
+high. The following table gives the longest fixed fabric latency at which
+back-to-back aligned reads at MPS 512 and RCB 64 keep a read on fab_req\_ in
+every cycle.
+
+==========================  =====  =========
+Reads                       RTL    Mutant 93
+==========================  =====  =========
+512 bytes (8 lines)         497    497
+576 bytes (9 lines)         498    497
+1024 and 4096 bytes         498    497
+==========================  =====  =========
+
+The request IDs bound the 512-byte reads and the slot ring binds the longer
+ones. At 496 cycles the mutant gave the RTL's outputs for 246 streams of one
+shape each (512 bytes to 4 KB, offsets up to 3968 bytes, every MPS up to 512,
+both RCBs) and for 48 streams of random reads of 8 to 64 lines. In 75 of 352
+streams of 480- to 520-byte reads at DW offsets, all at RCB 128, the mutant
+left fab_req\_ idle for one cycle at the first turn of the ring after the
+stream started from idle, and the rate in the measurement window was the
+RTL's. The RTL leaves one such cycle at 496 cycles of fabric latency, and none
+at 495, for 512-byte reads that start on an odd line at MPS 512 and RCB 128,
+because no request ID is free yet for the read at the head of the queue.
+
+The Breccia-IBR Interface Specification bounds full rate by the request IDs
+alone (section 11) and gives no time for a fragment that waits for its slot
+(section 4.3). Every difference that the mutant makes lies outside these
+bounds, so no check whose expectation rests on the specification can catch
+it, and none was added. A check for a read on fab_req\_ in every cycle from
+the start of a stream at 496 cycles would fail on the RTL as well.
+
+Mutant 98 sets op_carry for every operation, so the carry register of the
+aligner loads the rotated line at every move of the line stage, and not only
+for the reads of a carried completion and for read-aheads. Only beats with
+op_merge or op_flush read the register. In the RTL each such beat comes right
+after the operation that read the line it takes from the register, in its own
+completion or as the read-ahead of the completion before, and both kinds of
+operation load the register.
+Operations pass the line stage one at a time in the order of issue, and the
+register loads only when the stage moves, so an extra load never falls
+between that load and the beat that uses it. A Completer Abort never reads
+the register, and a core reset empties the stage. Every beat therefore
+carries the RTL's data. It was not proved.
+
+The argument was checked on a copy of the RTL built as for mutant 93. No
+output differed in any cycle in the fifteen runs of make bench, in 86 more
+runs (random with seeds 3 to 40, and backpressure, sizes, poison and
+invalidate with seeds 1 to 12), or in 1008 streams of reads from 1 DW to 4032
+bytes at 7 offsets, every MPS up to 512 and both RCBs, with pcie_cpl_ready
+high or random. A monitor on the RTL's
+aligner found each of the 275,413 beats that read the carry register in these
+runs right after an operation that loaded it. On a copy whose read-ahead does
+not load the register, the monitor and the compare both failed in the sizes
+run.
