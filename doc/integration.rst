@@ -157,25 +157,27 @@ core_clk and walker_clk at their periods of the Breccia-IBR Interface
 Specification, section 2. Each tree is held within the insertion
 delay limit of the Breccia-IBR Design Specification, section 9, at every
 corner. The top balances the port's neighbours against the insertion delay
-measured on the block, which is given for run 65, the layout of release 1.3,
+measured on the block, which is given for run 81, the layout of release 1.5,
 in the following table.
 
 ==========  ======  ==============  ==============  =============
 Clock       Corner  Mean insertion  Max insertion   Register skew
 ==========  ======  ==============  ==============  =============
-core_clk    SS      308.7           334.8           46.7
-core_clk    TT      243.3           261.6           38.8
-core_clk    FF      209.4           226.5           37.7
-walker_clk  SS      189.6           209.6           31.0
-walker_clk  TT      147.4           161.6           23.2
-walker_clk  FF      125.8           136.3           19.5
+core_clk    SS      321.1           351.9           52.0
+core_clk    TT      252.1           274.3           39.6
+core_clk    FF      216.2           236.1           35.5
+walker_clk  SS      181.6           198.5           36.7
+walker_clk  TT      141.0           152.2           24.6
+walker_clk  FF      120.2           127.9           19.9
 ==========  ======  ==============  ==============  =============
 
-All figures are in ps and come from the skew script of run 65 on the
+All figures are in ps and come from the skew script of run 81 on the
 parasitics that the sign-off command extracted from the final layout, read
 with each corner's libraries. The mean and the maximum are taken over the
 registers. The SRAM clock pins are left out, because they are clocked ahead
 of the registers by design (Breccia-IBR Design Specification, section 9.1).
+The latest core_clk register lies 1.9 ps beyond the design's ceiling of 350
+ps at SS, which the top must allow for.
 The timing models of section 8 carry the insertion delays of their corner,
 and each model is written in a session of its own with only its corner
 loaded.
@@ -189,9 +191,9 @@ from the clock edge at the block's register nearest its mean clock arrival,
 so the budgets hold as given when the top clocks the neighbour's registers at
 that arrival. Sign-off takes this mean over the registers' clock pins, midway
 between early and late arrival, and it differs from the skew script's mean
-of section 6.1. In run 65 it was 286.9 ps at SS, 226.5 ps at TT and 195.2 ps
-at FF for core_clk, and 175.2, 136.5 and 116.7 ps for walker_clk (the skew
-script's midway arrivals on sign-off's parasitics).
+of section 6.1. In run 81 it was 298.3 ps at SS, 234.8 ps at TT and 201.6 ps
+at FF for core_clk, and 167.9, 130.6 and 111.5 ps for walker_clk (sign-off's
+figures).
 
 ===================================  ==========  =====  ===========  ============
 Interface                            Clock       Mode   Input delay  Output delay
@@ -213,8 +215,8 @@ BUFx4_ASAP7_75t_R and every output as loaded with 3 fF. The time that these
 budgets leave inside the block is derived in the Breccia-IBR Design
 Specification, section 10.1.
 
-In run 65 every port met its budget in both modes at SS, TT and FF
-(sign-off), and the worst hold slack of the block was +2.3 ps at FF. An
+In run 81 every port met its budget in both modes at SS, TT and FF
+(sign-off), and the worst hold slack of the block was +0.65 ps at FF. An
 input must not change before the clock edge at the block's mean arrival.
 
 core_rst_n and walker_rst_n are asynchronous and need no timing against
@@ -251,22 +253,17 @@ every chain into its chain list, from which the test patterns are made.
 The tester must hold both reset pins high while the chains shift. Sign-off
 times the func and shift modes only, and no capture mode is constrained.
 
-The scan figures of run 65 (release 1.3) and of run 74's ECO database
-(release 1.4) are given in the following table. ECO 1 adds one or two
-completer_id flops to fifteen chains (Breccia-IBR Design Specification,
-section 12.4).
+The scan figures of run 81 (release 1.5) are given in the following table.
 
-=============================  =========================  =========================
-Figure                         Run 65                     Run 74, ECO 1
-=============================  =========================  =========================
-scan flops                     10,234, of which 560 on    10,250, of which 560 on
-                               walker_clk                 walker_clk
-chain length                   640 flops (chains 0 to     641 flops (chains 0 to 7,
-                               9), 639 flops (chains 10   9 and 10), 640 flops
-                               to 15)                     (chains 8 and 11 to 15)
-shift setup at SS              +694.2 ps (sign-off)       +694.2 ps (sign-off)
-shift simulation               16 of 16 chains shift      16 of 16 chains shift
-=============================  =========================  =========================
+=============================  ==============================================
+Figure                         Run 81
+=============================  ==============================================
+scan flops                     10,436, of which 560 on walker_clk
+chain length                   653 flops (chains 0 to 3), 652 flops (chains
+                               4 to 15)
+shift setup at SS              +714.8 ps (sign-off)
+shift simulation               16 of 16 chains shift
+=============================  ==============================================
 
 7. Physical Integration
 =======================

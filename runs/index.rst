@@ -94,6 +94,13 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 74    2026-12-22  sign-off        +56.0        --         +2.4      10           0           8,042            release_1_4.rst
 75    --          not run         --           --         --        --           --          --               release_1_4.rst
 76    --          not run         --           --         --        --           --          --               release_1_4.rst
+77    2026-12-23  final           +72.6        0          -0.2      2            0           --               release_1_5.rst
+78    2026-12-23  sign-off        +81.9        --         +0.6      --           --          --               release_1_5.rst
+79    2026-12-23  function        --           --         --        --           --          --               release_1_5.rst
+80    2026-12-23  final           +72.6        0          -0.2      2            0           --               release_1_5.rst
+81    2026-12-23  sign-off        +81.9        --         +0.6      2            0           8,152            release_1_5.rst
+82    2026-12-23  release run     --           --         --        --           --          --               release_1_5.rst
+83    2026-12-23  final           +95.8        0          +2.2      0            0           --               release_1_5.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -168,8 +175,15 @@ global route's count of gcell edges over capacity, all on nets of release
 row gives the ECO configuration's figures; the base configuration gave run
 65's. Runs 75 and 76, the release runs of both configurations, were not run.
 
-runs/signoff.csv holds the main figures of run 65, for the base
-configuration, and of run 74's ECO database, for the ECO configuration.
-It is written by the sign-off command's --record option, and its record
-check compares later runs with it.
+Runs 77 and 80 are make final at commit d8eaf62 in the working checkout
+and on a clean clone at commit b1f408a, with the flow's own timing at its
+last stage, and both gave the same final DEF. Run 78 is the sign-off
+command's slack, electrical and clocks checks on run 77, run 79 its function
+checks, and run 81 make signoff in the clone of run 80. Run 82 is the
+release run on run 81's build. Run 83 is run 77 from the clock tree stage
+with a change to the tap balance that was not kept.
+
+runs/signoff.csv holds the main figures of run 81. It is written by the
+sign-off command's --record option, and its record check compares later runs
+with it.
 
