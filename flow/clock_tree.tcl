@@ -467,12 +467,15 @@ proc balance_taps {taps_by_clock tolerance report} {
         set gains {}
         dict for {clock taps} $taps_by_clock {
             set lateness [tap_lateness $taps]
-            # The SRAM taps follow the target and set none.
+            # The SRAM taps follow the target and set none. Nor does a tap
+            # of fewer than tap_min_sinks registers, since one lone far gate
+            # would delay the whole tree. Such a tap keeps its own lateness.
             if {![dict exists $tap_targets $clock]} {
-                set slow_latest [tcl::mathfunc::max {*}[lmap {name entry} $lateness {
-                    if {[string match *_srams $name]} continue; lindex $entry 0 }]]
-                set fast_latest [tcl::mathfunc::max {*}[lmap {name entry} $lateness {
-                    if {[string match *_srams $name]} continue; lindex $entry 1 }]]
+                set setters [dict filter $lateness script {name entry} {
+                    expr {![string match *_srams $name] && [lindex $entry 2] >= $::tap_min_sinks}
+                }]
+                set slow_latest [tcl::mathfunc::max {*}[lmap {name entry} $setters { lindex $entry 0 }]]
+                set fast_latest [tcl::mathfunc::max {*}[lmap {name entry} $setters { lindex $entry 1 }]]
                 dict set tap_targets $clock [list $slow_latest $fast_latest]
             }
             lassign [dict get $tap_targets $clock] slow_target fast_target
