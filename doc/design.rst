@@ -1114,8 +1114,10 @@ the root and spine nets, and the balance rests on the following rules.
   being 15 ps early for input capture registers, 15 ps late for output
   launch registers, 53 ps early for the SRAMs of an SRAM tap and 0 for the
   rest. Delay buffers go in front of each tap that lies more than 8 ps
-  before the latest at SS, the nearest count to the shortfall, and an SRAM
-  tap sets no target. The last buffer of each tap, or the tap itself where
+  before the latest tap of eight registers or more at SS, the nearest count
+  to the shortfall. Neither an SRAM tap nor a smaller tap sets the target,
+  since a lone far gate of a few registers would delay the whole tree, and
+  a smaller tap later than the target keeps its own lateness. The last buffer of each tap, or the tap itself where
   it has none, is then sized to the size whose worse miss of the two
   corners is least, the FF miss scaled to SS by the ratio of the targets.
 - A gate is copied for each aim of its registers, so that every capture

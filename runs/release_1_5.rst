@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_5.rst : runs 77 to 83, release 1.5
+.. release_1_5.rst : runs 77 to 85, release 1.5
 .. ============================================================================
 
 ==========================
-Runs 77 to 83: Release 1.5
+Runs 77 to 85: Release 1.5
 ==========================
 
 1. Runs
@@ -25,9 +25,12 @@ Run   Change                                                     Result
 80    make final, views and GDS on a clean clone at b1f408a      run 77's DEF, section 5
 81    make signoff with --record in the clone of run 80, at      sign-off passed, section 5
       commit f4f5838
-82    release run on run 81's build                              section 7
-83    run 77 with taps of fewer than eight registers kept        not kept, section 6
-      from setting the tap aim
+82    release run on run 81's build at commit 9b665de            passed, section 8
+83    run 77 from the clock tree stage, taps of fewer than       section 6
+      eight registers kept from setting the tap aim
+84    make signoff with --record on a clean clone at commit      kept, section 6
+      a3b038c, which holds run 83's change
+85    release run on run 84's build                              section 8
 ====  =========================================================  ==========================
 
 2. Repairs
@@ -178,45 +181,19 @@ SHA-256 37003bd21abd25653964e173fffaadc335abdf083f4a57bf4ddf3f00b52cb7f8.
 Run 81 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
 in that clone, brought by git pull to commit f4f5838, which changed documents
 and the layout picture only. make found the layout's inputs unchanged by
-content. The sign-off command ran for 58 minutes and ended as follows.
-
-.. code-block:: text
-
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  bench        16 of 16 items passed, 120 s
-   PASS  mutants      2 of 2 items passed, 1284 s
-   PASS  slack        39 of 39 items passed, 1416 s
-   PASS  clocks       16 of 16 items passed, 2361 s
-   SIGNOFF PASS breccia_ibr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-The record it wrote is runs/signoff.csv. The project's own checks then ran,
-and all passed but two lines of the skew script, which signoff/pending
-holds.
+content. The sign-off command ran for 58 minutes and ended with SIGNOFF
+PASS, 28 checks passed, setup +81.9 ps at SS and hold +0.65 ps at FF. The
+project's own checks then passed but two lines of the skew script.
 
 .. code-block:: text
 
    clock_skew: FAIL SS core_clk insertion delay: mean 321.1 ps, max 351.9 ps, limit 350 ps
    clock_skew: FAIL FF core_clk port register sides: 460 capture registers after the mean arrival, 37 launch registers before it, worst 17.5 ps (u_replay.fill_pa_q[31]$_DFF_P_)
-   clock_skew: PASS SS core_clk register skew: 52.0 ps (299.9 to 351.9) over 9884 registers, limit 80 ps
-   clock_skew: PASS SS core_clk port registers: 0 of 1355 beyond 40 ps of the mean arrival, worst 28.1 ps (u_cpl.u_align.pcie_cpl_data[220]$_DFF_P_)
-   vt_share: PASS SLVT   7.8%   4187 of 53633 cells, limit 35%
 
-The worst paths of the sign-off are given in the following table.
+6. Insertion Delay (Runs 83 and 84)
+===================================
 
-=====  ======  =====  =========  ==============================================  ==============================================
-Mode   Corner  Check  Slack      Startpoint                                      Endpoint
-=====  ======  =====  =========  ==============================================  ==============================================
-func   SS      setup  +81.9 ps   u_tracker.taken_id_q[1]                         u_tracker.next_id_q[0]
-shift  SS      setup  +714.8 ps  u_walker_link.u_response_fifo.g_entry[3]        u_walker_link.u_response_fifo.read_data[12]
-                                 .entry_q[12] (a set_max_delay path)
-func   FF      hold   +0.65 ps   u_cpl.u_align.stage_header_q[16]                u_cpl.u_align.pcie_cpl_hdr[82]
-shift  FF      hold   +0.65 ps   u_cpl.u_align.stage_header_q[16]                u_cpl.u_align.pcie_cpl_hdr[82]
-=====  ======  =====  =========  ==============================================  ==============================================
-
-6. Insertion Delay (Run 83)
-===========================
-
-The tap balance of the clock tree stage aims every tap of a clock at the
+The tap balance of the clock tree stage aimed every tap of a clock at the
 latest tap at SS, timed on placement estimates. In run 77 that was a gate tap
 of two input capture registers at the far end of channel A, 17.9 ps later
 than the latest tap of eight registers or more, and every other tap was
@@ -225,58 +202,112 @@ and its latest register 1.9 ps beyond the ceiling.
 
 Run 83 repeated run 77 from the clock tree stage in the working checkout with
 taps of fewer than eight registers kept from setting the aim. The aim fell by
-17.9 ps, and the flow gave setup +95.8 ps at SS, hold +2.2 ps at FF, 755
-hold buffers and a first global route with no overflow. The reassembly SRAMs' clock taps do not come earlier with the
-registers, and their leads fell to -0.8 to 4.8 ps at SS on the flow's
-estimate, against a least lead of 0 (Breccia-IBR Design Specification,
-section 9.1). The change was not kept, and the item stands in
-signoff/pending. Bringing the SRAM taps earlier, so that the aim can fall,
-was not tried in this release.
+17.9 ps. At the clock tree stage the reassembly SRAMs' clock leads fell to
+-0.8 to 4.8 ps at SS on the flow's estimate, since the SRAM taps do not come
+earlier with the registers, but the ECO rounds, which resize the SRAM clock
+buffers outside their bounds, brought them to 4.6 to 10.7 ps. The flow gave
+setup +95.8 ps at SS, hold +2.2 ps at FF, 755 hold buffers and a first global
+route with no overflow. The change is commit a3b038c, and the Design
+Specification, section 9.3, states the rule.
+
+Run 84 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+on a clone of main's branch at commit a3b038c in the project folder
+(/work/rel15b), with its build folder empty. It rebuilt every stage, gave
+run 83's final DEF, SHA-256
+b195f82dae84082ef3d1e27bcf03e3f1c1df6bd728efe48d1016ad3814305dd2, and took
+74 minutes, with run 82 beside it. The sign-off command ended as follows.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 1534 s
+   PASS  slack        39 of 39 items passed, 1656 s
+   PASS  clocks       16 of 16 items passed, 2613 s
+   SIGNOFF PASS breccia_ibr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record it wrote is runs/signoff.csv. The project's own checks passed but
+the port register sides, which signoff/pending holds.
+
+.. code-block:: text
+
+   clock_skew: PASS SS core_clk insertion delay: mean 307.7 ps, max 329.9 ps, limit 350 ps
+   clock_skew: PASS SS core_clk register skew: 44.8 ps (285.2 to 329.9) over 9884 registers, limit 80 ps
+   clock_skew: INFO FF core_clk SRAM clock lead: 0 of 24 SRAMs outside their own bounds, leads 1.2 to 19.7 ps
+   clock_skew: FAIL FF core_clk port register sides: 139 capture registers after the mean arrival, 254 launch registers before it, worst 16.9 ps (u_reasm.g_buffer[0].slot_q[4]$_DFF_P_)
+   vt_share: PASS SLVT   5.5%   2913 of 52865 cells, limit 35%
+
+The worst paths of run 84's sign-off are given in the following table.
+
+=====  ======  =====  =========  ==============================================  ==============================================
+Mode   Corner  Check  Slack      Startpoint                                      Endpoint
+=====  ======  =====  =========  ==============================================  ==============================================
+func   SS      setup  +104.3 ps  u_tracker.taken_id_q[1]                         u_tracker.next_id_q[0]
+shift  SS      setup  +692.7 ps  u_walker_link.u_response_fifo.g_entry[3]        u_walker_link.u_response_fifo.read_data[19]
+                                 .entry_q[19] (a set_max_delay path)
+func   FF      hold   +1.0 ps    wlk_rsp_data[0]                                 u_walker_link.u_flit_rx.data_q[0]
+shift  FF      hold   +1.0 ps    wlk_rsp_data[0]                                 u_walker_link.u_flit_rx.data_q[0]
+=====  ======  =====  =========  ==============================================  ==============================================
 
 7. Before and After
 ===================
 
-Run 74's ECO database (release 1.4) and run 81 (release 1.5) give the
+Run 74's ECO database (release 1.4), run 81 and run 84 (release 1.5) give the
 figures of the following table, all from sign-off but the clock figures,
 which are the skew script's on sign-off's parasitics.
 
-===========================================  =================  =================
-Figure                                       Run 74, ECO 1      Run 81
-===========================================  =================  =================
-synthesized cells                            39,331 (patched    41,452
+===========================================  =================  =================  =================
+Figure                                       Run 74, ECO 1      Run 81             Run 84
+===========================================  =================  =================  =================
+synthesized cells                            39,331 (patched    41,452             41,452
                                              copy)
-placed standard cells                        52,861             53,633
-standard-cell area                           8,041.5 um2        8,151.5 um2
-total power, workload                        194.23 mW          194.09 mW
-hold buffers                                 823                1,053
-setup, func, SS                              +56.0 ps           +81.9 ps
-setup, shift, SS                             +694.2 ps          +714.8 ps
-hold, both modes, FF                         +2.4 ps            +0.65 ps
-insertion delay, core_clk, SS / TT / FF      334.7 / 261.6 /    351.9 / 274.3 /
-                                             227.2 ps           236.1 ps
-register skew, core_clk, SS / TT / FF        46.6 / 38.8 /      52.0 / 39.6 /
-                                             38.2 ps            35.5 ps
-port registers from the mean, worst          22.6 ps            28.1 ps
-port register sides, core_clk, FF            165 / 89           460 / 37
-static IR drop, VDD                          1.31%              1.31%
-wire length                                  1,229,431 um       1,226,760 um
-global route overflow, before repair         10 edges           2 edges
-mutants, general / control                   93% / 100%         93% / 90%
-===========================================  =================  =================
+placed standard cells                        52,861             53,633             52,865
+standard-cell area                           8,041.5 um2        8,151.5 um2        8,131.4 um2
+total power, workload                        194.23 mW          194.09 mW          193.85 mW
+hold buffers                                 823                1,053              755
+setup, func, SS                              +56.0 ps           +81.9 ps           +104.3 ps
+setup, shift, SS                             +694.2 ps          +714.8 ps          +692.7 ps
+hold, both modes, FF                         +2.4 ps            +0.65 ps           +1.0 ps
+insertion delay, core_clk, SS / TT / FF      334.7 / 261.6 /    351.9 / 274.3 /    329.9 / 257.3 /
+                                             227.2 ps           236.1 ps           222.7 ps
+register skew, core_clk, SS / TT / FF        46.6 / 38.8 /      52.0 / 39.6 /      44.8 / 35.3 /
+                                             38.2 ps            35.5 ps            33.7 ps
+port registers from the mean, worst          22.6 ps            28.1 ps            22.6 ps
+port register sides, core_clk, FF            165 / 89           460 / 37           139 / 254
+SRAM clock lead, least                       --                 16.9 ps (SS)       1.2 ps (FF)
+static IR drop, VDD                          1.31%              1.31%              1.31%
+wire length                                  1,229,431 um       1,226,760 um       1,222,429 um
+global route overflow, before repair         10 edges           2 edges            none
+mutants, general / control                   93% / 100%         93% / 90%          93% / 90%
+===========================================  =================  =================  =================
 
-8. Release Run (Run 82)
-=======================
+The SRAM clock leads of run 84 lie within every SRAM's own bounds, but the
+least is now 1.2 ps at FF against 16.9 ps at SS in run 81.
 
-RELEASE_RUN_TEXT
+8. Release Runs (Runs 82 and 85)
+================================
+
+Run 82 is ``signoff run signoff/breccia_ibr.toml --release -j 6`` in the
+clone of run 81 at commit 9b665de, which holds run 81's record. It took 62
+minutes and passed, with the record check comparing its figures with run
+81's.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 85 is the same release run in the clone of run 84 at the commit that
+holds run 84's record, whose message begins "Release 1.5".
 
 9. Open Items and Weaknesses
 ============================
 
-- The core_clk insertion delay at SS, 1.9 ps over its ceiling (section 6).
-- The port register sides, with 460 capture registers after the mean at FF
-  against 165 in release 1.3 (signoff/pending).
-- The global route overflow, 2 edges before repair (signoff/pending).
-- Hold at FF is +0.65 ps on sign-off's parasitics.
+- The port register sides, with 139 capture registers after the mean and
+  254 launch registers before it at FF (signoff/pending).
+- Hold at FF is +1.0 ps on sign-off's parasitics, and the least SRAM clock
+  lead is 1.2 ps at FF.
 - Mutants 93 and 98 survive, for the reasons in the Verification, section 8.
 - ``+test=random +seed=29``, outside the sign-off runs, fails with a FAULT
   record that the scoreboard matches to no faulted request, on release 1.4's
@@ -284,7 +315,7 @@ RELEASE_RUN_TEXT
 - At 496 cycles of fabric latency, a stream of 512-byte reads from odd lines
   at RCB 128 loses one fab_req\_ cycle once, early in the stream, while no
   request ID is free yet. It was seen in a measurement on a scratch copy of
-  the workload run, and the workload run's window, which opens later, does
-  not see it.
+  the workload run on the repaired RTL, and the workload run's window, which
+  opens later, does not see it.
 - The token is cleared after 31 cycles of both pins low at one clock phase
   that was measured, one cycle inside the 32 that the specification gives.
