@@ -522,9 +522,7 @@ them, because a counter would keep its unknown power-up value through the
 reset. Every LINK_RESET_ACK with another token is discarded, whether the
 link is up or not. While either reset is high in the core domain, the link
 offers no message and takes none, so a message at the head when a reset
-arrives is discarded with the others and never acted on. The token was added after the message model found a stale
-LINK_RESET_ACK taken for the current one after walker resets in quick
-succession (Breccia-IBR Protocol Models, section 5).
+arrives is discarded with the others and never acted on.
 
 5.4 Clock Gating
 ----------------
