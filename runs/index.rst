@@ -102,7 +102,8 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 82    2026-12-23  release run     --           --         --        --           --          --               release_1_5.rst
 83    2026-12-23  final           +95.8        0          +2.2      0            0           --               release_1_5.rst
 84    2026-12-23  sign-off        +104.3       --         +1.0      0            0           8,131            release_1_5.rst
-85    2026-12-23  release run     --           --         --        --           --          --               release_1_5.rst
+85    2026-12-23  cut off         --           --         --        --           --          --               release_1_5.rst
+86    2026-12-23  release run     +104.3       --         +1.0      --           --          8,131            release_1_5.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -184,7 +185,10 @@ command's slack, electrical and clocks checks on run 77, run 79 its function
 checks, and run 81 make signoff in the clone of run 80. Run 82 is the
 release run on run 81's build. Run 83 is run 77 from the clock tree stage
 with a change to the tap balance, which run 84, make signoff on a clean
-clone, rebuilt and signed off. Run 85 is the release run on run 84's build.
+clone, rebuilt and signed off. Run 85, the release run on run 84's build,
+was cut off by a stop of the machine and gave no result. Run 86 rebuilt
+the layout on a new clean clone at the commit that holds run 84's record
+and made the release run on it.
 
 runs/signoff.csv holds the main figures of run 84. It is written by the
 sign-off command's --record option, and its record check compares later runs

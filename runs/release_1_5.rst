@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_5.rst : runs 77 to 85, release 1.5
+.. release_1_5.rst : runs 77 to 86, release 1.5
 .. ============================================================================
 
 ==========================
-Runs 77 to 85: Release 1.5
+Runs 77 to 86: Release 1.5
 ==========================
 
 1. Runs
@@ -30,7 +30,9 @@ Run   Change                                                     Result
       eight registers kept from setting the tap aim
 84    make signoff with --record on a clean clone at commit      kept, section 6
       a3b038c, which holds run 83's change
-85    release run on run 84's build                              section 8
+85    release run on run 84's build                              cut off, section 8
+86    make final, views and GDS on a clean clone at commit       run 84's DEF, passed,
+      25e76ed, then the release run on that build                section 8
 ====  =========================================================  ==========================
 
 2. Repairs
@@ -284,8 +286,8 @@ mutants, general / control                   93% / 100%         93% / 90%       
 The SRAM clock leads of run 84 lie within every SRAM's own bounds, but the
 least is now 1.2 ps at FF against 16.9 ps at SS in run 81.
 
-8. Release Runs (Runs 82 and 85)
-================================
+8. Release Runs (Runs 82, 85 and 86)
+====================================
 
 Run 82 is ``signoff run signoff/breccia_ibr.toml --release -j 6`` in the
 clone of run 81 at commit 9b665de, which holds run 81's record. It took 62
@@ -298,8 +300,30 @@ minutes and passed, with the record check comparing its figures with run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Run 85 is the same release run in the clone of run 84 at the commit that
-holds run 84's record, whose message begins "Release 1.5".
+Run 85 was the same release run in the clone of run 84 at commit 25e76ed,
+which holds run 84's record and whose message begins "Release 1.5". A stop
+of the machine cut it off, together with run 84's build, and it gave no
+result.
+
+Run 86 is ``make THREADS=8 build/flow/final/final.gds build/flow/synth/synth.v
+views`` in a new clean clone at commit 25e76ed with its build folder empty
+(16 minutes), then ``signoff run signoff/breccia_ibr.toml --release -j 8`` on
+that build (95 minutes, with the continuous integration run side by side for
+its first 22 minutes). The final DEF has run 84's SHA-256 digest,
+b195f82dae84082ef3d1e27bcf03e3f1c1df6bd728efe48d1016ad3814305dd2, and the
+record check passed, with the same main figures as run 84.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.10432 hold_slack_ns=0.001038 timed_endpoints=54872 ...
+   SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks then ran on run 86's build with sign-off's
+parasitics (the make call of the signoff target's checks, -j 4). Every one
+passed but the core_clk port register sides of the skew script, with run
+84's figures: 10 and 48 at SS, 12 and 195 at TT, 139 and 254 at FF.
 
 9. Open Items and Weaknesses
 ============================
