@@ -152,15 +152,21 @@ module ibr_walker_link
   // the current one.
   // Only both pins low together for 32 cycles, as at power-up, clear it.
   // The count is a shift register because a counter would hold its unknown
-  // start value through a reset at power-up.
-  logic [31:0] both_reset_q;
+  // start value through a reset at power-up. The current sample completes
+  // the 32, so the token is cleared only at an edge that both resets still
+  // hold, never in the first cycle out of reset, where LINK_RESET is queued
+  // with the token of that cycle.
+  logic        both_reset;
+  logic [30:0] both_reset_q;
+
+  assign both_reset = core_reset & walker_reset_core;
 
   always_ff @(posedge core_clk) begin
-    both_reset_q <= {both_reset_q[30:0], core_reset & walker_reset_core};
+    both_reset_q <= {both_reset_q[29:0], both_reset};
   end
 
   always_ff @(posedge core_clk) begin
-    if (&both_reset_q) begin
+    if (both_reset && &both_reset_q) begin
       token_q <= 8'd0;
     end
     else if (core_half_reset && state_q != SEND_RESET) begin
