@@ -517,9 +517,10 @@ The link reset token (Breccia-IBR Interface Specification, sections 8.1 and
 8.5) is an 8-bit register in the core half of ibr_walker_link. It advances by
 one at every link reset and is cleared only when both resets are asserted
 together, which the link takes as both synchronized resets high for 32
-consecutive core_clk cycles. A 32-bit shift register of that condition counts
-them, because a counter would keep its unknown power-up value through the
-reset. Every LINK_RESET_ACK with another token is discarded, whether the
+consecutive core_clk cycles. A 31-bit shift register of that condition and
+the current sample count them, because a counter would keep its unknown
+power-up value through the reset. The clear therefore falls at an edge at
+which both resets are still high, and LINK_RESET carries the cleared token. Every LINK_RESET_ACK with another token is discarded, whether the
 link is up or not. While either reset is high in the core domain, the link
 offers no message and takes none, so a message at the head when a reset
 arrives is discarded with the others and never acted on.
