@@ -520,7 +520,9 @@ together, which the link takes as both synchronized resets high for 32
 consecutive core_clk cycles. A 31-bit shift register of that condition and
 the current sample count them, because a counter would keep its unknown
 power-up value through the reset. The clear therefore falls at an edge at
-which both resets are still high, and LINK_RESET carries the cleared token. Every LINK_RESET_ACK with another token is discarded, whether the
+which both resets are still high, and LINK_RESET carries the cleared token.
+A pin released for fewer than three core_clk cycles may never release its
+synchronized reset (section 5.2), so such a release may count as no break. Every LINK_RESET_ACK with another token is discarded, whether the
 link is up or not. While either reset is high in the core domain, the link
 offers no message and takes none, so a message at the head when a reset
 arrives is discarded with the others and never acted on.

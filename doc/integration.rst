@@ -40,7 +40,10 @@ At power-up both pins must be held low together, with both clocks running,
 for at least 32 cycles of core_clk, because only that sequence returns the
 link reset token to 0 (section 5). The top applies it only when it resets the
 IOMMU too. Pins that are low together for fewer than 28 cycles of core_clk,
-in either order of fall and rise, are resets of each pin alone. The pins can
+in either order of fall and rise, are resets of each pin alone. A release
+of either pin shorter than three cycles of core_clk may count as no break in
+the time that both are low (Breccia-IBR Interface Specification, section
+8.5). The pins can
 be released in either order. The walker link stays in reset until both have
 been released, and then performs its handshake.
 
@@ -119,7 +122,8 @@ When the link leaves reset, the block sends LINK_RESET with its link reset
 token and waits for the LINK_RESET_ACK that carries the same token before any
 other message. The token advances at every link reset and survives a reset of
 either pin alone. It returns to 0 only when both pins are held low together
-for at least 32 cycles of core_clk, as at power-up, which the top applies
+for at least 32 cycles of core_clk, under the rule of section 2 for short
+releases, as at power-up, which the top applies
 only when it resets the IOMMU too (section 2, and Breccia-IBR Interface
 Specification, section 8.5). The token is 8 bits wide, so more than 255 link
 resets while one acknowledgement is still owed are not supported. The

@@ -412,8 +412,9 @@ The token advances by one at every link reset and survives a reset of either
 domain alone, so that an acknowledgement still owed for an earlier
 LINK_RESET is never taken for the current one. It returns to 0 only when both
 resets are asserted together: core_rst_n and walker_rst_n are both low, with
-both clocks running, for at least 32 cycles of core_clk without a break, as
-at power-up. The top applies this sequence only when it resets the IOMMU too.
+both clocks running, for at least 32 cycles of core_clk without a break (a
+release shorter than three core_clk cycles may count as none), as at
+power-up. The top applies this sequence only when it resets the IOMMU too.
 Pins that are low together for fewer than 28 cycles of core_clk, in either
 order of fall and rise, are resets of each pin alone. They make one link
 reset, the token advances by one, and the IOMMU still owes every
