@@ -54,7 +54,7 @@ ci-early: place
 BENCH_DIR   := $(BUILD)/bench
 BENCH_RUNS  := workload latency sizes config misses invalidate poison backpressure \
                core_reset walker_reset random1 random2 completer_id fill_at_reset reset_overlap \
-               rate
+               token_band rate
 BENCH_FILES := sim/macros/fakeram7_64x256.sv sim/macros/fakeram7_64x28.sv \
                sim/macros/fakeram_32x46.sv sim/cells/ICGx1_ASAP7_75t_R.sv \
                $(shell cat rtl/files.f) \
