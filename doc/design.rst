@@ -1268,8 +1268,9 @@ invalidate    invalidations in mid-request at RCB 64 and 128, under fabric
 poison        fab_rsp_err on the first, a middle and the last line of a completion
 backpressure  ready low on every output link and gaps on every input link
 core_reset    partial overlaps of the two resets with acknowledgements owed,
-              then core reset alone in mid-traffic and an access in the first
-              cycle after it ends
+              both resets together for 28 to 32 core_clk cycles, each followed
+              by a read that needs a walk, then core reset alone in mid-traffic
+              and an access in the first cycle after it ends
 walker_reset  FILLs taken as a walker reset arrives, then walker reset alone in
               mid-traffic and in mid-message, then an access
               in the first cycle after it ends, and link resets in quick

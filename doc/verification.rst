@@ -100,13 +100,16 @@ a block that wrongly took it time to send a message that gives it away. The
 agent can also send an acknowledgement with another token while the link is
 up.
 
-The IOMMU counts as reset only when both reset pins have been low together for
-32 cycles of core_clk (35.6 ns). The agent then expects the token of the next
+The IOMMU counts as reset when both reset pins have been low together for 32
+cycles of core_clk (35.6 ns). The agent then expects the token of the next
 LINK_RESET to be 0 and drops the acknowledgements that it still owes. Pins low
-together for less than that make one link reset like any other, so the agent
-keeps every acknowledgement that it owes and expects the token to advance by
-one. Between 28 and 32 cycles the block may take either view, and an overlap
-of that length fails the run.
+together for fewer than 28 cycles make one link reset like any other, so the
+agent keeps every acknowledgement that it owes and expects the token to
+advance by one. Between 28 and 32 cycles the block may take either view. The
+agent then accepts a token of 0 or the advanced one, and the tokens that
+follow count from the one received. It also drops the acknowledgements that
+it owes, as an IOMMU reset with the pins would. No run owes one across such an
+overlap, so this choice is not exercised.
 
 A WALK whose walk ID still has a FILL owed is flagged, and the agent sends
 that FILL all the same, so that a block that takes it for the new walk also
@@ -184,7 +187,8 @@ LINK_RESET_ACK with its token, no acknowledgement of
 an INV from before the reset
 LINK_RESET only after a reset, its token one more      section 8.5
 (mod 256) than the last for each link reset since,
-or 0 after both pins low together for 32 cycles
+or 0 after both pins low together for 32 cycles,
+either of the two after 28 to 31 cycles
 every walk outstanding at a walker reset sent again    section 8.5
 with its walk ID and page
 first read after core reset on the slot of a ring      section 4.3
@@ -249,9 +253,10 @@ Plusargs                 Content
                          fault point, random errors
 +test=backpressure       random ready on all three output links, stalls,
                          random fabric and walker latency, header gaps
-+test=core_reset         the partial overlaps of reset_overlap, then three
-                         core resets in mid-traffic, a header in the first
-                         cycle after each, a second core reset during the
++test=core_reset         the partial overlaps of reset_overlap and the
+                         overlaps of token_band, then three core resets in
+                         mid-traffic, a header in the first cycle after
+                         each, a second core reset during the
                          link handshake with the first LINK_RESET answered
                          late, both resets together for 40 cycles
 +test=walker_reset       the FILLs at the reset edge of fill_at_reset, then
@@ -267,8 +272,9 @@ Plusargs                 Content
 =======================  ======================================================
 
 make bench also runs the bench with the plusargs of the following table.
-fill_at_reset is the first part of walker_reset, and reset_overlap the first
-part of core_reset. Each ends after the steps that the table gives.
+fill_at_reset is the first part of walker_reset, and reset_overlap and
+token_band are the first two parts of core_reset. Each runs its own part
+alone, with the steps that the table gives.
 
 =======================  ======================================================
 Plusargs                 Content
@@ -290,6 +296,14 @@ Plusargs                 Content
                          walker_clk cycles ahead of the current one; then
                          both pins low together for 40.5 core_clk cycles,
                          staggered, with one acknowledgement owed
++test=token_band         33 overlaps of the two resets, which fall together
+                         0.05 of a cycle after a core_clk edge and rise
+                         together 28 to 32 core_clk cycles later, in steps
+                         of an eighth of a cycle. All but the last leave 28
+                         to 31 edges with both pins low. Each comes after a
+                         walker reset alone, which moves the token off 0,
+                         and is followed by a read that needs a walk and
+                         must complete within 2,000 cycles
 =======================  ======================================================
 
 A FILL that reaches the message head in the cycle in which a walker reset
