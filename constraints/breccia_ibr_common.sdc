@@ -40,6 +40,17 @@ set_load 3.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Input hold
+# The ECO stages set input_hold_lead, so that hold repair pads every input
+# port path by that much more than the layout's own timing asks. On input
+# ports that timing has read up to 18 ps more hold slack at FF than
+# sign-off, which times each corner alone against its own reference
+# register. Sign-off reads these constraints without it.
+set input_hold 0
+if {[info exists ::input_hold_lead]} {
+    set input_hold [expr {-$::input_hold_lead}]
+}
+
 # ------------------------------------------------------------------------------
 # West edge, PCIe controller (core_clk)
 # ------------------------------------------------------------------------------
@@ -50,7 +61,7 @@ set pcie_outputs [get_ports {pcie_hdr_ready pcie_cpl_valid pcie_cpl_sop pcie_cpl
 
 set core_outside [at_mean_arrival core_clk]
 set_input_delay  {*}$core_outside -max [lindex $budget(pcie) 0] $pcie_inputs
-set_input_delay  {*}$core_outside -min 0                        $pcie_inputs
+set_input_delay  {*}$core_outside -min $input_hold              $pcie_inputs
 set_output_delay {*}$core_outside -max [lindex $budget(pcie) 1] $pcie_outputs
 set_output_delay {*}$core_outside -min 0                        $pcie_outputs
 
@@ -62,7 +73,7 @@ set fabric_inputs  [get_ports {fab_req_ready fab_rsp_valid fab_rsp_err fab_rsp_s
 set fabric_outputs [get_ports {fab_req_valid fab_req_addr[*] fab_req_slot[*] fab_rsp_credit}]
 
 set_input_delay  {*}$core_outside -max [lindex $budget(fabric) 0] $fabric_inputs
-set_input_delay  {*}$core_outside -min 0                          $fabric_inputs
+set_input_delay  {*}$core_outside -min $input_hold                $fabric_inputs
 set_output_delay {*}$core_outside -max [lindex $budget(fabric) 1] $fabric_outputs
 set_output_delay {*}$core_outside -min 0                          $fabric_outputs
 
@@ -75,7 +86,7 @@ set walker_outputs [get_ports {wlk_req_valid wlk_req_last wlk_req_data[*] wlk_rs
 
 set walker_outside [at_mean_arrival walker_clk]
 set_input_delay  {*}$walker_outside -max [lindex $budget(walker) 0] $walker_inputs
-set_input_delay  {*}$walker_outside -min 0                          $walker_inputs
+set_input_delay  {*}$walker_outside -min $input_hold                $walker_inputs
 set_output_delay {*}$walker_outside -max [lindex $budget(walker) 1] $walker_outputs
 set_output_delay {*}$walker_outside -min 0                          $walker_outputs
 
@@ -89,9 +100,9 @@ set scan_core_inputs   [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 1
 set scan_walker_inputs [get_ports {scan_in[15]}]
 
 set_input_delay  {*}$core_outside   -max [lindex $budget(scan) 0]        $scan_core_inputs
-set_input_delay  {*}$core_outside   -min 0                               $scan_core_inputs
+set_input_delay  {*}$core_outside   -min $input_hold                     $scan_core_inputs
 set_input_delay  {*}$walker_outside -max [lindex $budget(scan_walker) 0] $scan_walker_inputs
-set_input_delay  {*}$walker_outside -min 0                               $scan_walker_inputs
+set_input_delay  {*}$walker_outside -min $input_hold                     $scan_walker_inputs
 set_output_delay {*}$core_outside   -max [lindex $budget(scan) 1]        [get_ports scan_out[*]]
 set_output_delay {*}$core_outside   -min 0                               [get_ports scan_out[*]]
 

@@ -17,6 +17,10 @@ if {![info exists eco_stage]} {
 set stage_dir $flow_dir/$eco_stage
 file mkdir $stage_dir
 
+# Input ports are padded beyond this stage's own timing (input_hold_lead in
+# the constraints).
+set ::input_hold_lead $eco_input_hold_lead
+
 read_fast_libraries
 read_db $flow_dir/$eco_input/$eco_input.odb
 read_modes
