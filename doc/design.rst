@@ -1220,13 +1220,23 @@ pair of registers on the same clock.
 
 Hold is repaired three times: in the tree stage on estimates, at global
 route, and in the ECO rounds on the extracted wires, with margins of 5 ps,
-2 ps and 2 ps. Every repair times both modes at SS and FF with the
+2 ps and 4 ps. The ECO rounds keep 4 ps because sign-off read a register
+path 1.6 ps tighter than the layout's last timing (run 91). Every repair times both modes at SS and FF with the
 constraints that sign-off reads, derates and uncertainty included. Each repair pads only the ends that miss its margin and keeps
 nothing in hand beyond it, because each later repair sees better wires than
 the one before and mends what those wires take away. In release 1.2 the
 repairs also padded ends that met their margin narrowly: at global route
 12 ends missed and 2,490 hold buffers went in (run 46), most of them on
 paths that met hold at FF on the routed block without them.
+
+Input ports are the exception. A repair loads both corners in one session,
+so each port budget counts from one reference register chosen for both,
+while sign-off times each corner alone from the register nearest that
+corner's mean. On input ports the layout's timing therefore read up to 18 ps
+more hold slack at FF than sign-off (run 88). The ECO rounds read the
+constraints with input_hold_lead set to 20 ps, which lowers every minimum
+input delay by that much, so that input port paths are padded to 24 ps in
+the layout's own timing. Sign-off reads the constraints without it.
 
 10.5 Threshold Voltages
 -----------------------

@@ -201,7 +201,7 @@ set clock_strip_half_width 0.6     ;# um each side of the core_clk pin kept clea
 # ------------------------------------------------------------------------------
 
 set eco_setup_margin   0            ;# ps
-set eco_hold_margin    2
+set eco_hold_margin    4            ;# ps, sign-off read register paths up to 1.6 ps tighter than the ECO rounds
 set eco_input_hold_lead 20          ;# ps more on input ports, over the 18 ps by which sign-off at FF read less
 set eco_time_limit     1200         ;# s of detailed routing
 set sram_clock_sizes   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL
