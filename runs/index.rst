@@ -104,6 +104,13 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 84    2026-12-23  sign-off        +104.3       --         +1.0      0            0           8,131            release_1_5.rst
 85    2026-12-23  cut off         --           --         --        --           --          --               release_1_5.rst
 86    2026-12-23  release run     +104.3       --         +1.0      --           --          8,131            release_1_5.rst
+87    2026-12-23  final           +91.5        0          +1.0      70           0           --               token_repair.rst
+88    2026-12-23  sign-off        +107.7       --         -6.6      --           --          --               token_repair.rst
+89    2026-12-23  function        --           --         --        --           --          --               token_repair.rst
+90    2026-12-23  final           +91.5        0          +1.0      70           0           --               token_repair.rst
+91    2026-12-23  sign-off        +107.7       --         -0.5      --           --          --               token_repair.rst
+92    2026-12-23  final           +91.5        0          +4.3      70           0           --               token_repair.rst
+93    2026-12-23  sign-off        +107.7       --         +1.9    --           --          --               token_repair.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -189,6 +196,12 @@ clone, rebuilt and signed off. Run 85, the release run on run 84's build,
 was cut off by a stop of the machine and gave no result. Run 86 rebuilt
 the layout on a new clean clone at the commit that holds run 84's record
 and made the release run on it.
+
+Runs 87, 90 and 92 are make final in the working checkout, with the
+flow's own timing at its last stage and the first global route's overflow.
+Runs 88, 91 and 93 are the sign-off command's slack check (run 88 also
+electrical and clocks) on those layouts, and run 89 its function checks.
+The full sign-off of the token repair's layout was not run.
 
 runs/signoff.csv holds the main figures of run 84. It is written by the
 sign-off command's --record option, and its record check compares later runs
