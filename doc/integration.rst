@@ -161,21 +161,21 @@ core_clk and walker_clk at their periods of the Breccia-IBR Interface
 Specification, section 2. Each tree is held within the insertion
 delay limit of the Breccia-IBR Design Specification, section 9, at every
 corner. The top balances the port's neighbours against the insertion delay
-measured on the block, which is given for run 84, the layout of release 1.5,
+measured on the block, which is given for run 94, the layout of release 1.6,
 in the following table.
 
 ==========  ======  ==============  ==============  =============
 Clock       Corner  Mean insertion  Max insertion   Register skew
 ==========  ======  ==============  ==============  =============
-core_clk    SS      307.7           329.9           44.8
-core_clk    TT      240.8           257.3           35.3
-core_clk    FF      205.9           222.7           33.7
-walker_clk  SS      179.8           198.8           41.5
-walker_clk  TT      139.2           152.5           28.9
-walker_clk  FF      118.3           128.2           22.3
+core_clk    SS      301.9           333.5           49.3
+core_clk    TT      238.3           266.6           42.9
+core_clk    FF      205.6           232.2           39.6
+walker_clk  SS      189.2           206.1           34.3
+walker_clk  TT      146.7           158.8           25.0
+walker_clk  FF      125.0           133.8           19.8
 ==========  ======  ==============  ==============  =============
 
-All figures are in ps and come from the skew script of run 84 on the
+All figures are in ps and come from the skew script of run 94 on the
 parasitics that the sign-off command extracted from the final layout, read
 with each corner's libraries. The mean and the maximum are taken over the
 registers. The SRAM clock pins are left out, because they are clocked ahead
@@ -193,9 +193,9 @@ from the clock edge at the block's register nearest its mean clock arrival,
 so the budgets hold as given when the top clocks the neighbour's registers at
 that arrival. Sign-off takes this mean over the registers' clock pins, midway
 between early and late arrival, and it differs from the skew script's mean
-of section 6.1. In run 84 it was 285.5 ps at SS, 223.9 ps at TT and 191.8 ps
-at FF for core_clk, and 166.4, 129.1 and 109.9 ps for walker_clk (sign-off's
-figures).
+of section 6.1. In run 94 it was 280.1 ps at SS, 221.5 ps at TT and 191.4 ps
+at FF for core_clk, and 175.2, 136.2 and 116.2 ps for walker_clk, taken over
+the skew script's table of midway arrivals on sign-off's parasitics.
 
 ===================================  ==========  =====  ===========  ============
 Interface                            Clock       Mode   Input delay  Output delay
@@ -217,8 +217,8 @@ BUFx4_ASAP7_75t_R and every output as loaded with 3 fF. The time that these
 budgets leave inside the block is derived in the Breccia-IBR Design
 Specification, section 10.1.
 
-In run 84 every port met its budget in both modes at SS, TT and FF
-(sign-off), and the worst hold slack of the block was +1.0 ps at FF. An
+In run 94 every port met its budget in both modes at SS, TT and FF
+(sign-off), and the worst hold slack of the block was +1.9 ps at FF. An
 input must not change before the clock edge at the block's mean arrival.
 
 core_rst_n and walker_rst_n are asynchronous and need no timing against
@@ -255,15 +255,15 @@ every chain into its chain list, from which the test patterns are made.
 The tester must hold both reset pins high while the chains shift. Sign-off
 times the func and shift modes only, and no capture mode is constrained.
 
-The scan figures of run 84 (release 1.5) are given in the following table.
+The scan figures of run 94 (release 1.6) are given in the following table.
 
 =============================  ==============================================
-Figure                         Run 84
+Figure                         Run 94
 =============================  ==============================================
-scan flops                     10,436, of which 560 on walker_clk
-chain length                   653 flops (chains 0 to 3), 652 flops (chains
-                               4 to 15)
-shift setup at SS              +692.7 ps (sign-off)
+scan flops                     10,435, of which 560 on walker_clk
+chain length                   653 flops (chains 0 to 2), 652 flops (chains
+                               3 to 15)
+shift setup at SS              +747.7 ps (sign-off)
 shift simulation               16 of 16 chains shift
 =============================  ==============================================
 

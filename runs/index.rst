@@ -110,7 +110,8 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 90    2026-12-23  final           +91.5        0          +1.0      70           0           --               token_repair.rst
 91    2026-12-23  sign-off        +107.7       --         -0.5      --           --          --               token_repair.rst
 92    2026-12-23  final           +91.5        0          +4.3      70           0           --               token_repair.rst
-93    2026-12-23  sign-off        +107.7       --         +1.9    --           --          --               token_repair.rst
+93    2026-12-23  sign-off        +107.7       --         +1.9      --           --          --               token_repair.rst
+94    2026-12-23  sign-off        +107.7       --         +1.9      70           0           8,089            token_repair.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -201,9 +202,11 @@ Runs 87, 90 and 92 are make final in the working checkout, with the
 flow's own timing at its last stage and the first global route's overflow.
 Runs 88, 91 and 93 are the sign-off command's slack check (run 88 also
 electrical and clocks) on those layouts, and run 89 its function checks.
-The full sign-off of the token repair's layout was not run.
+Run 94 is make signoff with --record in the working checkout at commit
+95ee21c with its build folder empty; it rebuilt run 92's final DEF, and its
+overflow is that of the route stage's global route.
 
-runs/signoff.csv holds the main figures of run 84. It is written by the
+runs/signoff.csv holds the main figures of run 94. It is written by the
 sign-off command's --record option, and its record check compares later runs
 with it.
 
