@@ -112,6 +112,7 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 92    2026-12-23  final           +91.5        0          +4.3      70           0           --               token_repair.rst
 93    2026-12-23  sign-off        +107.7       --         +1.9      --           --          --               token_repair.rst
 94    2026-12-23  sign-off        +107.7       --         +1.9      70           0           8,089            token_repair.rst
+95    2026-12-23  release run     +107.7       --         +1.9      --           --          8,089            token_repair.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -204,7 +205,9 @@ Runs 88, 91 and 93 are the sign-off command's slack check (run 88 also
 electrical and clocks) on those layouts, and run 89 its function checks.
 Run 94 is make signoff with --record in the working checkout at commit
 95ee21c with its build folder empty; it rebuilt run 92's final DEF, and its
-overflow is that of the route stage's global route.
+overflow is that of the route stage's global route. Run 95 is the release
+run on a new clean clone at commit d85469a, which rebuilt the same final
+DEF.
 
 runs/signoff.csv holds the main figures of run 94. It is written by the
 sign-off command's --record option, and its record check compares later runs

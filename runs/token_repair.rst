@@ -1,9 +1,9 @@
 .. ============================================================================
-.. token_repair.rst : runs 87 to 94, the link reset token repair
+.. token_repair.rst : runs 87 to 95, the link reset token repair
 .. ============================================================================
 
 =========================================
-Runs 87 to 94: Link Reset Token Repair
+Runs 87 to 95: Link Reset Token Repair
 =========================================
 
 1. Runs
@@ -30,6 +30,7 @@ Run   Change                                                     Result
 92    make final with the ECO rounds' hold margin at 4 ps        section 6
 93    sign-off slack on run 92                                   section 6
 94    make signoff with --record at commit 95ee21c               SIGNOFF PASS, section 7
+95    release run on a clean clone at commit d85469a             SIGNOFF PASS, section 8
 ====  =========================================================  ==========================
 
 2. Repair
@@ -229,7 +230,26 @@ figures of the skew script are the following.
    clock_skew: INFO FF core_clk SRAM clock lead: 0 of 24 SRAMs outside their own bounds, leads 15.8 to 27.8 ps
    vt_share: PASS SLVT   6.1%   3205 of 52972 cells, limit 35%
 
-8. Open Items
+8. Release Run (Run 95)
+=======================
+
+Release 1.6 is commit d85469a, which adds run 94's record. Run 95 cloned it
+into a new folder with an empty build folder, ran ``make THREADS=8
+build/flow/final/final.gds build/flow/synth/synth.v views`` (14 minutes),
+which gave run 94's final DEF digest, and then ``signoff run
+signoff/breccia_ibr.toml --release -j 8`` on that build, with the clone's
+tree clean. It passed in 50 minutes, and the record check found the figures
+of runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks were not rerun in this clone; run 94 ran them on
+the same final DEF.
+
+9. Open Items
 =============
 
 - The port register sides (signoff/pending) stay open with run 94's
