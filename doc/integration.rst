@@ -448,6 +448,29 @@ For this block, ``make manufacturability CHECK_DB=FILE`` gives the script
 files and the rule values from the layout settings. ``make check-cases`` runs
 both scripts on the bad inputs in ``tests/cases``.
 
+7.2 Metal Rule Script
+---------------------
+
+The sign-off command runs the kit's DRC deck on some windows of a die this
+large, and that deck passes some gaps at short edges that the ASAP7 PDK
+Design Rule Manual does not allow. ``scripts/metal_rules.py`` therefore
+measures, on every shape of a GDS, the metal rules whose value turns on
+edge lengths or on a shape's width: the maximum widths of M4 to M9, the
+spacings S.1 to S.6 of M1 to M3 by the lengths of both facing edges, and
+S.1 to S.3 of M8 and M9. It reads no setting of this block, and runs in
+Python with KLayout's module:
+
+.. code-block:: text
+
+   python3 scripts/metal_rules.py block.gds markers.txt
+
+It prints one line for each of the 30 rules, writes every place to the
+markers file, and exits with 0 when no rule is missed, with 1 on a miss and
+with 2 when it cannot run, a GDS without one of the nine metals included.
+``make metal-rules`` runs it on the final GDS in about three minutes, and
+``make check-cases`` runs it on layouts that tests/cases/metal_rules_cases.py
+writes with a miss of each of fourteen rules.
+
 8. Hand-off Views
 =================
 

@@ -82,6 +82,40 @@ expect manufacturability_missing_layer 1 \
     openroad -exit scripts/manufacturability.tcl
 
 # ------------------------------------------------------------------------------
+# Metal rules
+# ------------------------------------------------------------------------------
+
+# The layouts are written here: one miss of each of fourteen rules, the same
+# shapes at their limits, and the clean one without M9.
+metal_cases=$cases_dir/metal_rules
+python3 $cases/metal_rules_cases.py $metal_cases > $cases_dir/metal_rules_cases.log 2>&1 \
+    || { echo "check_cases: MISSED metal_rules_cases: the layouts were not written"; missed=$((missed + 1)); }
+expect metal_rules_violations 1 \
+    '^metal_rules: FAIL M4\.W\.2: 1 places wider than 480 nm, first at \(0\.000, 0\.000\) \(0\.500, 0\.481\)' \
+    '^metal_rules: FAIL M5\.W\.2: 1 places ' \
+    '^metal_rules: FAIL M6\.W\.2: 1 places wider than 640 nm, first at \(2\.000, 0\.000\) \(2\.054, 1\.174\)' \
+    '^metal_rules: FAIL M7\.W\.2: 1 places ' \
+    '^metal_rules: FAIL M8\.W\.5: 1 places ' \
+    '^metal_rules: PASS M9\.W\.5: ' \
+    '^metal_rules: FAIL M1\.S\.1: 1 places .* 17 nm between edges of 400 and 400 nm' \
+    '^metal_rules: FAIL M1\.S\.6: 1 places .* 19\.8 nm between corners' \
+    '^metal_rules: FAIL M2\.S\.3: 1 places .* 26 nm between edges of 30 and 30 nm' \
+    '^metal_rules: FAIL M2\.S\.5: 1 places .* 30 nm between edges of 30 and 18 nm' \
+    '^metal_rules: FAIL M3\.S\.2: 1 places .* 21 nm between edges of 600 and 34 nm' \
+    '^metal_rules: FAIL M3\.S\.4: 1 places .* 28 nm between edges of 18 and 18 nm' \
+    '^metal_rules: FAIL M8\.S\.2: 1 places .* 42 nm between edges of 800 and 60 nm' \
+    '^metal_rules: FAIL M9\.S\.1: 1 places .* 39 nm between edges of 400 and 400 nm' \
+    '^metal_rules: FAIL M9\.S\.3: 1 places .* 45 nm between edges of 60 and 60 nm' \
+    '^metal_rules: FAIL 14 of 30 rules missed' -- \
+    python3 scripts/metal_rules.py $metal_cases/metal_rules_violations.gds $metal_cases/violations.txt
+expect metal_rules_clean 0 '^metal_rules: PASS 0 of 30 rules missed' -- \
+    python3 scripts/metal_rules.py $metal_cases/metal_rules_clean.gds $metal_cases/clean.txt
+expect metal_rules_no_m9 2 '^metal_rules: FAIL cannot run: .* has no M9 shapes' -- \
+    python3 scripts/metal_rules.py $metal_cases/metal_rules_no_m9.gds $metal_cases/no_m9.txt
+expect metal_rules_missing_layout 2 '^metal_rules: FAIL cannot run: ' -- \
+    python3 scripts/metal_rules.py $cases/no_such_layout.gds $metal_cases/missing.txt
+
+# ------------------------------------------------------------------------------
 # Rule script
 # ------------------------------------------------------------------------------
 

@@ -15,7 +15,7 @@ SKEW_CORNERS  ?= SS TT FF
 # budgets count from
 REFERENCE_LIMIT ?= 10
 
-.PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew exceptions scan-shift \
+.PHONY: reset-x-rtl reset-x-netlist vt-share manufacturability metal-rules clock-skew exceptions scan-shift \
         abstract-view model-arcs check-cases check-case-reset-x check-case-scan-shift
 
 # A layout check in its own OpenROAD session: $(1) sets its environment, $(2)
@@ -76,6 +76,22 @@ clock-skew:
 	scripts/clock_reference $(REFERENCE_LIMIT) $(foreach corner,$(SKEW_CORNERS),$(CHECKS_DIR)/clock_skew/arrivals_$(corner).tsv) \
 	    || failed=1; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Metal rules over the whole die
+# ------------------------------------------------------------------------------
+
+# The rules whose value turns on the length of the facing edges or on a
+# shape's width, measured on every shape of the final GDS. Every place goes
+# to the markers file.
+METAL_RULES_GDS ?= $(FLOW_DIR)/final/final.gds
+
+metal-rules:
+	mkdir -p $(CHECKS_DIR)
+	status=0; python3 scripts/metal_rules.py $(METAL_RULES_GDS) $(CHECKS_DIR)/metal_rules_markers.txt \
+	    > $(CHECKS_DIR)/metal_rules.log 2>&1 || status=$$?; \
+	    grep '^metal_rules:' $(CHECKS_DIR)/metal_rules.log || { tail -20 $(CHECKS_DIR)/metal_rules.log; status=2; }; \
+	    exit $$status
 
 # ------------------------------------------------------------------------------
 # Path exceptions
