@@ -778,8 +778,8 @@ straps laid over the macro. M8 straps over the same macro join the M5 straps
 below and the M9 straps above.
 
 Every horizontal signal across the macros runs on M6, because the macros block
-M1 to M4. Each M5 by M8 crossing is a via stack whose M6 landing is as tall as
-the M8 strap, so the macro grid is kept sparse: M8 straps 0.4 um wide, M5
+M1 to M4. Each M5 by M8 crossing is a via stack whose M6 landing is 26 nm
+less tall than the M8 strap is wide, so the macro grid is kept sparse: M8 straps 0.4 um wide, M5
 straps 0.12 um wide at a pitch of 6.144 um (half or a quarter of that over the
 narrow macros), and no M5 strap within 2 um of a pin edge, where the router
 reaches the 48 nm pin pitch from M5. With 1.6 um M8 straps and 3.072 um M5
@@ -787,6 +787,19 @@ straps the stacks took about 30% of the M6 tracks across each macro, and the
 router left 2,105 violations (Runs 7 to 13: Routing Closure and the Sign-off,
 section 2). The V6 and V7 cuts of the M2 to M9 stacks are spaced at 0.114 um,
 because the default arrays put V6 cuts 34 nm apart and the deck wants 45 nm.
+
+An M6 shape may be at most 640 nm tall (M6.W.2), so no M8 strap over a macro
+is wider than 0.666 um, and the grid stage stops on one that would be.
+
+The M2 to M9 stacks leave M3 pads 142 nm wide and 28 or 34 nm tall. On M1 to
+M3 an edge of 36 nm or less wants 25 nm from a longer edge (M3.S.2), and the
+router keeps only the layer's 18 nm. The grid stage therefore patches each
+such pad to 40 nm tall, so that its ends are long edges, to which 18 nm is
+enough (M3.S.1). While the detailed router runs, every patched pad carries a
+routing blockage as wide as the pad that reaches 7 nm beyond its long sides,
+so that a wire's end stays 25 nm from them. The blockage lies over the pad's
+own tracks and takes no other track; it is removed after each detailed route
+(flow/short_pads.tcl).
 
 The plan had M8 straps across the rows as well. With them the grid tool left
 rails unconnected, because an M8 strap covers rails of both nets and the rails
@@ -1308,6 +1321,8 @@ The project's own scripts measure the rest:
   the mean arrival at every corner lies within 10 ps of it)
 - the SLVT share
 - the three manufacturability counts on the routed database
+- the metal rules that turn on edge lengths and widths, on every shape of
+  the final GDS (Breccia-IBR Integration Notes, section 7.2)
 - the hold buffer count of the first clock tree run
 - the first synthesis and placement counts, which set NUM_REQ
 - the placed timing of the gather path

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] short_pads.tcl]
 
 # The second round sets these and sources this script on the first round's
 # database.
@@ -76,7 +77,7 @@ set misses [violations]
 # Markers that routing left count too, as a new detailed route goes on from
 # the wires there.
 set_thread_count $route_threads
-detailed_route {*}$route_check_options -output_drc $stage_dir/drc_before.rpt
+detailed_route_with_keepouts {*}$route_check_options -output_drc $stage_dir/drc_before.rpt
 set file    [open $stage_dir/drc_before.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
@@ -212,7 +213,7 @@ if {$misses == 0} {
     puts "ECO: [move_trunk_guides $rerouted_trunk] of [llength $rerouted_trunk] rerouted clock trunk nets moved off M1 to M4"
 
     set_thread_count $route_threads
-    detailed_route -output_drc $stage_dir/drc.rpt {*}$eco_route_options -verbose 1
+    detailed_route_with_keepouts -output_drc $stage_dir/drc.rpt {*}$eco_route_options -verbose 1
     check_antennas
     filler_placement [lmap cell $fill_cells { regsub {_R$} $cell {_*} }]
     global_connect

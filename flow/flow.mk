@@ -52,9 +52,9 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth/inputs.sha
 # a stage script of its own, so that the rule script needs no settings.
 LAYOUT_STAGES = floorplan pdn rules pins scan place stitch cts route eco eco2 trunk final
 RULE_SCRIPTS   = flow/rules.tcl flow/padded_cells.tcl
-TIMED_INPUTS   = $(RULE_SCRIPTS) flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
+TIMED_INPUTS   = $(RULE_SCRIPTS) flow/timing.tcl flow/short_pads.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 floorplan_from = $(FLOW_DIR)/synth/synth.v
-pdn_from       = $(FLOW_DIR)/floorplan/floorplan.odb
+pdn_from       = $(FLOW_DIR)/floorplan/floorplan.odb flow/short_pads.tcl
 rules_from     = $(FLOW_DIR)/pdn/pdn.odb $(RULE_SCRIPTS)
 pins_from      = $(FLOW_DIR)/rules/rules.odb $(RULE_SCRIPTS)
 scan_from      = $(FLOW_DIR)/pins/pins.odb
@@ -252,7 +252,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_QUICK  ?= slack,electrical,clocks
 CHECK_JOBS     ?= 4
-PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability clock-skew exceptions scan-shift \
+PROJECT_CHECKS  = reset-x-rtl reset-x-netlist vt-share manufacturability metal-rules clock-skew exceptions scan-shift \
                   abstract-view model-arcs
 CHECKS_FILE     = scripts/checks.mk
 # The layout checks read the parasitics that sign-off extracted from the

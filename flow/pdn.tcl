@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] short_pads.tcl]
 
 set stage_dir $flow_dir/pdn
 file mkdir $stage_dir
@@ -117,7 +118,15 @@ foreach inst [$block getInsts] {
     set pitch    [expr {min($macro_m8_pitch, $height / 2)}]
     set m8_width $macro_m8_width
     if {$small} {
-        set m8_width [expr {$height < $small_m8_low_height ? $small_m8_low_width : $small_m8_width}]
+        if {$height < $small_m8_low_height} {
+            set m8_width $small_m8_low_width
+        } else {
+            set m8_width $small_m8_width
+            set pitch    [expr {min($macro_m8_pitch, $height / $small_m8_pairs)}]
+        }
+    }
+    if {$m8_width - $stack_m6_inset > $m6_max_width + 1e-9} {
+        error "pdn: $name would get M8 straps $m8_width um wide, whose stacks leave M6 pads over $m6_max_width um"
     }
     add_pdn_stripe -grid macro_$name -layer M8 -width $m8_width -pitch $pitch -offset [expr {$pitch / 4}]
     add_pdn_connect -grid macro_$name -layers {M4 M5}
@@ -126,6 +135,10 @@ foreach inst [$block getInsts] {
 }
 
 pdngen
+
+# Short via pads on M3 are patched, so that no edge of theirs is short
+# (short_pads.tcl).
+puts "pdn: [patch_short_pads] short pads on $pad_keepout_layers patched to $pad_min_edge um across"
 
 # ------------------------------------------------------------------------------
 # Checks

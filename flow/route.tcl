@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] short_pads.tcl]
 
 set stage_dir $flow_dir/route
 file mkdir $stage_dir
@@ -86,7 +87,7 @@ puts "Clock trunk guides: [llength $trunk_nets] trunk nets, $moved_nets moved of
 # ------------------------------------------------------------------------------
 
 set_thread_count $route_threads
-detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options -verbose 1
+detailed_route_with_keepouts -output_drc $stage_dir/drc.rpt {*}$route_options -verbose 1
 
 # The kit's technology LEF has no antenna rules, so the check must come out empty.
 check_antennas

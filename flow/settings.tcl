@@ -112,12 +112,26 @@ set macro_m8_width     0.400
 set macro_m8_pitch     10.8
 set macro_pin_gap      2.0          ;# um from the pin edge to the nearest M5 strap
 set small_macro_area   100.0        ;# um2, the replay payload and header store macros
-set small_m8_width     1.2
+# The M5 to M8 stack under an M8 strap leaves an M6 pad 26 nm shorter than
+# the strap is wide, and M6.W.2 caps an M6 shape at 640 nm across its
+# direction: no M8 strap over a macro is wider than 0.666 um. A small macro
+# as tall as small_m8_low_height or more takes four pairs of straps instead
+# of two.
+set small_m8_width     0.6
+set small_m8_pairs     4            ;# strap pairs on the macro's height
 set small_m8_low_width 0.5          ;# on macros under small_m8_low_height
 set small_m8_low_height 8.0
+set stack_m6_inset     0.026        ;# um between the M8 strap's width and the stack's M6 pad
+set m6_max_width       0.640        ;# M6.W.2
 set m5_m7_period       0.768        ;# common pitch of M5 and the reserved M7 tracks
 set m8_m9_cut_pitch    0.114
 set m6_m7_cut_pitch    {0.34 0.08}
+# The grid's short via pads (short_pads.tcl): an edge of 36 nm or less wants
+# 25 nm from a longer one (M3.S.2), and the router keeps 18 nm.
+set pad_keepout_layers {M3}
+set pad_short_edge     0.036        ;# um, the longest edge that counts as short
+set pad_min_edge       0.040        ;# um across a patched pad, which has no short edge
+set pad_keepout        0.007        ;# um beyond a pad's long sides, 25 nm less the router's 18 nm
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] short_pads.tcl]
 
 set stage_dir $flow_dir/trunk
 file mkdir $stage_dir
@@ -98,12 +99,12 @@ while {[llength $low_nets] > 0 && $round < $trunk_rounds} {
     move_trunk_guides $low_nets
     set_thread_count $route_threads
     if {[llength $low_nets] > $trunk_full_route_nets} {
-        detailed_route -output_drc $stage_dir/drc_trunk.rpt -bottom_routing_layer [lindex [split $clock_layers -] 0] \
+        detailed_route_with_keepouts -output_drc $stage_dir/drc_trunk.rpt -bottom_routing_layer [lindex [split $clock_layers -] 0] \
             -droute_end_iter 1 -verbose 1
-        detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        detailed_route_with_keepouts -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
             {*}$eco_route_options -verbose 1
     } else {
-        detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $clock_layers -] 0] \
+        detailed_route_with_keepouts -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $clock_layers -] 0] \
             -or_seed $round {*}$eco_route_options -verbose 1
     }
     check_antennas
