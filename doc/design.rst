@@ -862,9 +862,13 @@ specification's 3% but above the 2% planned for the block, with the worst
 drop at the four small macros. Each draws half a bank macro's current
 through two M8 straps and two M5 strap pairs, so the grid stage gives every
 macro under 100 um2 M5 strap pairs at the finest pitch (a quarter of the
-bank pitch) and M8 straps 1.2 um wide (0.5 um on the 6 um high header
-macros). With them the drop is 1.31% on VDD and 1.20% on VSS (run 46). The
-figures rest on the macro loads above and are therefore estimates.
+bank pitch) and wider M8 straps: four pairs 0.6 um wide on the 11.2 um high
+replay payload macros, and two pairs 0.5 um wide on the 6 um high header
+macros, since an M8 strap over a macro may be at most 0.666 um wide
+(section 8.1). With them the drop is 1.31% on VDD and 1.12% on VSS, both at
+a bank macro (run 103; run 46, with two pairs of 1.2 um straps on the
+payload macros, gave 1.31% and 1.20%). The figures rest on the macro loads
+above and are therefore estimates.
 
 9. Clock Tree
 =============

@@ -161,21 +161,21 @@ core_clk and walker_clk at their periods of the Breccia-IBR Interface
 Specification, section 2. Each tree is held within the insertion
 delay limit of the Breccia-IBR Design Specification, section 9, at every
 corner. The top balances the port's neighbours against the insertion delay
-measured on the block, which is given for run 94, the layout of release 1.6,
+measured on the block, which is given for run 103, the layout of release 1.7,
 in the following table.
 
 ==========  ======  ==============  ==============  =============
 Clock       Corner  Mean insertion  Max insertion   Register skew
 ==========  ======  ==============  ==============  =============
-core_clk    SS      301.9           333.5           49.3
-core_clk    TT      238.3           266.6           42.9
-core_clk    FF      205.6           232.2           39.6
-walker_clk  SS      189.2           206.1           34.3
-walker_clk  TT      146.7           158.8           25.0
-walker_clk  FF      125.0           133.8           19.8
+core_clk    SS      311.4           346.3           50.9
+core_clk    TT      247.7           276.1           39.3
+core_clk    FF      215.1           239.3           35.9
+walker_clk  SS      183.3           188.0           25.9
+walker_clk  TT      142.5           147.6           21.5
+walker_clk  FF      121.8           126.7           19.0
 ==========  ======  ==============  ==============  =============
 
-All figures are in ps and come from the skew script of run 94 on the
+All figures are in ps and come from the skew script of run 103 on the
 parasitics that the sign-off command extracted from the final layout, read
 with each corner's libraries. The mean and the maximum are taken over the
 registers. The SRAM clock pins are left out, because they are clocked ahead
@@ -193,8 +193,8 @@ from the clock edge at the block's register nearest its mean clock arrival,
 so the budgets hold as given when the top clocks the neighbour's registers at
 that arrival. Sign-off takes this mean over the registers' clock pins, midway
 between early and late arrival, and it differs from the skew script's mean
-of section 6.1. In run 94 it was 280.1 ps at SS, 221.5 ps at TT and 191.4 ps
-at FF for core_clk, and 175.2, 136.2 and 116.2 ps for walker_clk, taken over
+of section 6.1. In run 103 it was 289.1 ps at SS, 230.4 ps at TT and 200.3 ps
+at FF for core_clk, and 169.8, 132.3 and 113.2 ps for walker_clk, taken over
 the skew script's table of midway arrivals on sign-off's parasitics.
 
 ===================================  ==========  =====  ===========  ============
@@ -217,8 +217,8 @@ BUFx4_ASAP7_75t_R and every output as loaded with 3 fF. The time that these
 budgets leave inside the block is derived in the Breccia-IBR Design
 Specification, section 10.1.
 
-In run 94 every port met its budget in both modes at SS, TT and FF
-(sign-off), and the worst hold slack of the block was +1.9 ps at FF. An
+In run 103 every port met its budget in both modes at SS, TT and FF
+(sign-off), and the worst hold slack of the block was +2.8 ps at FF. An
 input must not change before the clock edge at the block's mean arrival.
 
 core_rst_n and walker_rst_n are asynchronous and need no timing against
@@ -255,15 +255,15 @@ every chain into its chain list, from which the test patterns are made.
 The tester must hold both reset pins high while the chains shift. Sign-off
 times the func and shift modes only, and no capture mode is constrained.
 
-The scan figures of run 94 (release 1.6) are given in the following table.
+The scan figures of run 103 (release 1.7) are given in the following table.
 
 =============================  ==============================================
-Figure                         Run 94
+Figure                         Run 103
 =============================  ==============================================
 scan flops                     10,435, of which 560 on walker_clk
 chain length                   653 flops (chains 0 to 2), 652 flops (chains
                                3 to 15)
-shift setup at SS              +747.7 ps (sign-off)
+shift setup at SS              +783.5 ps (sign-off)
 shift simulation               16 of 16 chains shift
 =============================  ==============================================
 
@@ -313,9 +313,9 @@ to every cell. The block's own drop adds to the top's drop down to the M9
 pins, so the limit is shared between the levels. The block's grid was planned
 for at most 2%, with M5 straps at the finest pitch and wider M8 straps over
 the four small macros (the replay payload and completion header macros).
-Sign-off gave 1.31% on VDD (9.19 mV at u_reasm.u_bank0_hi.u_ram) and 1.20%
-on VSS (8.39 mV at u_replay.u_payload1.u_ram) in run 46, with ideal supplies
-at the M9 pins. The block therefore takes 1.31% of the 3%, and the top may
+Sign-off gave 1.31% on VDD (9.19 mV at u_reasm.u_bank0_hi.u_ram) and 1.12%
+on VSS (7.86 mV at u_reasm.u_bank0_hi.u_ram) in run 103, with ideal
+supplies at the M9 pins. The block therefore takes 1.31% of the 3%, and the top may
 drop 1.69% of the supply, or 11.8 mV, down to the block's M9 pins. The
 figures are estimates, because the SRAM macros' loads are estimates.
 

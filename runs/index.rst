@@ -113,6 +113,14 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 93    2026-12-23  sign-off        +107.7       --         +1.9      --           --          --               token_repair.rst
 94    2026-12-23  sign-off        +107.7       --         +1.9      70           0           8,089            token_repair.rst
 95    2026-12-23  release run     +107.7       --         +1.9      --           --          8,089            token_repair.rst
+96    2026-12-24  metal rules     --           --         --        --           2,583       --               metal_rules.rst
+97    2026-12-24  global route    --           --         --        --           --          --               metal_rules.rst
+98    2026-12-24  detailed route  --           --         --        116          105         --               metal_rules.rst
+99    2026-12-24  final           +37.9        0          +4.9      131          0           --               metal_rules.rst
+100   2026-12-24  metal rules     --           --         --        --           0           --               metal_rules.rst
+101   2026-12-24  sign-off        --           --         --        --           0           --               metal_rules.rst
+102   2026-12-24  sign-off        +47.4        --         +2.8      --           --          --               metal_rules.rst
+103   2026-12-24  sign-off        +47.4        --         +2.8      131          0           8,142            metal_rules.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -209,7 +217,16 @@ overflow is that of the route stage's global route. Run 95 is the release
 run on a new clean clone at commit d85469a, which rebuilt the same final
 DEF.
 
-runs/signoff.csv holds the main figures of run 94. It is written by the
+Run 96 is the project's metal rule check (its DRC count is the places
+that it found) and the sign-off command's DRC with --seed 1 on release
+1.6's layout. Run 97 was stopped in global route. Run 98's detailed router
+left 105 violations and its route stage failed. Run 99 is make final in the
+working checkout with commit 0d80b82's content, run 100 the metal rule
+check on it, run 101 the sign-off DRC with --seed 1 and run 102 the
+sign-off command's slack, electrical and clocks checks. Run 103 is make
+signoff with --record at commit 0d80b82 on run 99's build.
+
+runs/signoff.csv holds the main figures of run 103. It is written by the
 sign-off command's --record option, and its record check compares later runs
 with it.
 
