@@ -866,9 +866,8 @@ bank pitch) and wider M8 straps: four pairs 0.6 um wide on the 11.2 um high
 replay payload macros, and two pairs 0.5 um wide on the 6 um high header
 macros, since an M8 strap over a macro may be at most 0.666 um wide
 (section 8.1). With them the drop is 1.31% on VDD and 1.12% on VSS, both at
-a bank macro (run 103; run 46, with two pairs of 1.2 um straps on the
-payload macros, gave 1.31% and 1.20%). The figures rest on the macro loads
-above and are therefore estimates.
+a bank macro (run 103). The figures rest on the macro loads above and are
+therefore estimates.
 
 9. Clock Tree
 =============

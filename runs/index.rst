@@ -121,6 +121,7 @@ Run   Date        Stage reached   WNS          TNS        Hold WNS  Overflow    
 101   2026-12-24  sign-off        --           --         --        --           0           --               metal_rules.rst
 102   2026-12-24  sign-off        +47.4        --         +2.8      --           --          --               metal_rules.rst
 103   2026-12-24  sign-off        +47.4        --         +2.8      131          0           8,142            metal_rules.rst
+104   2026-12-24  release run     +47.4        --         +2.8      --           --          8,142            metal_rules.rst
 ====  ==========  ==============  ===========  =========  ========  ===========  ==========  ===============  ==========================
 
 Runs 1 and 2 are the same placement before and after setup repair, with
@@ -224,7 +225,9 @@ left 105 violations and its route stage failed. Run 99 is make final in the
 working checkout with commit 0d80b82's content, run 100 the metal rule
 check on it, run 101 the sign-off DRC with --seed 1 and run 102 the
 sign-off command's slack, electrical and clocks checks. Run 103 is make
-signoff with --record at commit 0d80b82 on run 99's build.
+signoff with --record at commit 0d80b82 on run 99's build. Run 104 is the
+release run on a new clean clone at commit 5ae5ea8, whose layout was built
+at commit 0d80b82 with run 99's final DEF digest.
 
 runs/signoff.csv holds the main figures of run 103. It is written by the
 sign-off command's --record option, and its record check compares later runs

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. metal_rules.rst : runs 96 to 103, the metal rule repair
+.. metal_rules.rst : runs 96 to 104, the metal rule repair
 .. ============================================================================
 
 =====================================
-Runs 96 to 103: Metal Rule Repair
+Runs 96 to 104: Metal Rule Repair
 =====================================
 
 1. Runs
@@ -33,6 +33,7 @@ Run   Change                                                     Result
 101   sign-off DRC with --seed 1 on run 99                       passed, section 4
 102   sign-off slack, electrical and clocks on run 99            passed, section 4
 103   make signoff with --record at commit 0d80b82               section 5
+104   release run on a clean clone at commit 5ae5ea8             SIGNOFF PASS, section 6
 ====  =========================================================  ==========================
 
 2. Release 1.6 Measured (Run 96)
@@ -171,7 +172,27 @@ The sign-off DRC with ``--seed 2`` on the same layout, built again from
 commit 0d80b82 in a new clean clone with the same final DEF digest, also
 passed on its 177 windows.
 
-6. Open Items
+6. Release Run (Run 104)
+========================
+
+Release 1.7 is commit 5ae5ea8, which adds run 103's record. The release
+clone was made at commit 0d80b82 into a new folder with an empty build
+folder, where ``make THREADS=8 build/flow/final/final.gds
+build/flow/synth/synth.v views`` gave run 99's final DEF digest. The clone
+was then brought to commit 5ae5ea8, which changes no input of a stage, and
+``signoff run signoff/breccia_ibr.toml --release -j 8`` ran on that build
+with the clone's tree clean. It passed in 53 minutes, and the record check
+found the figures of runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS breccia_ibr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks were not rerun in this clone; run 103 ran them on
+the same final DEF.
+
+7. Open Items
 =============
 
 - The port register sides (signoff/pending) stay open with run 103's
